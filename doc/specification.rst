@@ -1,0 +1,590 @@
+Denbigh-QRD specification
+=========================
+
+Denbigh-QRD is the QR-decomposition engine of one chip in a four-chip
+VDSL2/G.fast vectoring chipset. For every tone it takes the 16 rows of the
+64-column complex channel matrix that belong to its own lines and reduces
+them to upper-trapezoidal form with complex Givens rotations. It then merges
+a 16-row block from the upstream peer into them, keeps the 16 finished rows
+and sends 16 rows on toward the root of the chipset's merge tree. A
+back-substitution unit solves the finished rows against vectors from the
+host. The block is one flat hard macro, ``qrd``, in ASAP7 at 1.0 GHz, with
+about 50,000 cells and eight 256x64 single-port SRAMs.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+The static bank schedule is in ``schedule.rst``.
+
+Design overview
+---------------
+
+The engine has one compute clock domain and a small register-ring domain.
+Rows travel between eight banks and a rotation array through a registered
+crossbar, and the sequencer schedules every bank access in advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - function
+   * - sequencer
+     - ``qrd_seq``
+     - tone slots and tone numbers, step schedule, addresses, skip decisions, credits and status events
+   * - generation cell
+     - ``qrd_gen``
+     - phase factor and magnitude of each pivot, c and s of each rotation, next pivot magnitude, reciprocal of each diagonal
+   * - rotation array
+     - ``qrd_rot_array``, ``qrd_rot_cell``
+     - ROTATION_CELLS cells (1 to 3, 2 by default), each applying one element pair every two cycles, and two pivot-row buffers
+   * - phase multiplier
+     - ``qrd_phase_mul``
+     - multiplies each finished row by conj(p) on its way to the finished-row store
+   * - row-shuffle network
+     - ``qrd_shuffle``
+     - registered crossbar between the banks and the array, streams, links and back-substitution unit
+   * - back-substitution
+     - ``qrd_backsub``
+     - one complex multiply-accumulate a cycle against the finished rows
+   * - stream ports
+     - ``qrd_stream_in``, ``qrd_stream_out``
+     - AXI4-Stream input and output
+   * - peer links
+     - ``qrd_link_rx``, ``qrd_link_tx``
+     - upstream and downstream links with level credits
+   * - register ring
+     - ``qrd_ring_hop``, ``qrd_regs``
+     - one hop of the register ring (ring_clk) and the compute domain's registers
+   * - wrappers
+     - ``qrd_sram``, ``qrd_clock_gate``, ``qrd_sync``, ``qrd_reset_sync``, ``qrd_clock_mux``
+     - the only places where kit cells and macros are instantiated
+
+The data flow is simple to draw::
+
+     s_axis    up_*                                   m_axis    dn_*
+       |        |                                       ^        ^
+   stream in  link rx                              stream out  link tx
+       |        |                                       |        |
+   +---v--------v---------------------------------------+--------+---+
+   |            row-shuffle network (registered crossbar)             |
+   +---+-------------^-------------------+---------^---------^--------+
+       |             |                   |         |         |
+       v             |                   v         |         v
+   rotation array ---+--> phase      back-       eight banks (L0 to L3,
+       ^                  multiplier substitution  P0, P1, F0, F1)
+       | c, s
+   generation cell            sequencer (schedule, addresses, status)
+
+A pivot row stays in the array for a whole column, so each rotation streams
+only the other row through the cells. While one pivot buffer serves the
+current column, the other writes back the previous pivot row and loads the
+next one in the banks' spare cycles, so a change of column costs the cells no
+time.
+
+Operation of one tone
+---------------------
+
+A tone passes through four steps, and two tones can be in flight, one in each
+local slot.
+
+1. Load. The host sends the tone's channel block on s_axis: a header word
+   and 16 rows of 32 words. The rows land in the free local slot.
+2. Local triangularization. For column j = 0 to 15, row j is the pivot and
+   rows j+1 to 15 are each rotated against it, in that order, to zero their
+   entry in column j.
+3. Merge. When the merge is enabled, the peer block arrives on the upstream
+   link into the P banks. Its tone number must equal the local tone's. For
+   column j = 0 to 15, peer rows 0 to 15 are each rotated against local row
+   j, in that order, until the peer rows are zero in columns 0 to 15. What is
+   left of the peer rows is the residual.
+4. Finish and back-substitution. Each local row is now finished. It is
+   multiplied by conj(p) of its last column, given a real diagonal and written
+   to the finished-row store with the reciprocal of its diagonal. The store
+   sends the finished-row block on m_axis. Each host vector for the tone is
+   then solved against the rows, and its 16 results go out on m_axis.
+
+A rotation whose entry to be zeroed is exactly zero is skipped, and the cells
+write an exact zero for every entry they eliminate. For example, a peer block
+that is another engine's upper-trapezoidal local rows needs 136 rotations in
+the merge (j + 1 in column j), and a residual needs none.
+
+The finished-row store holds one tone. It is released when the configured
+number of host vectors (``vectors_per_tone``, zero allowed) has been solved
+and the tone's rows and results have been sent, and the next tone's finish
+waits for that release. A host vector is solved only while the store holds
+its tone unreleased, and any other host vector is dropped with an error
+result. A local slot is free again once its rows have been finished and, with
+the merge off and forwarding on, sent downstream.
+
+Function per configuration
+--------------------------
+
+The merge and forwarding enables are latched for each tone when its channel
+block's header is taken, so a change of CONFIG applies from the next tone.
+
+=============  ===============  ===========================================  ====================================
+merge_enable   forward_enable   finished rows                                block sent on dn_*
+=============  ===============  ===========================================  ====================================
+0              0                local rows after step 2                      none
+0              1                local rows after step 2                      local rows after step 2
+1              0                local rows after the merge                   none
+1              1                local rows after the merge                   residual (peer rows after the merge)
+=============  ===============  ===========================================  ====================================
+
+The block sent with the merge off holds the local rows as they stand in the
+slot, with each row's phase still in it and exact zeros below the diagonal.
+The finished rows of the same tone are those rows with the phase removed. An
+engine with the merge on waits for the peer block of its tone before the
+merge, and one with the merge off never reads its upstream link.
+
+The merge pivots only on columns 0 to 15. A residual is zero there, so an
+engine that receives a residual skips every rotation of its merge and keeps
+its own rows as they were. Engines chained in a line therefore do not give a
+factorization of all 64 lines together. Which columns each level of the
+chipset's merge tree finishes, and how the residual is reordered between
+levels, is the chipset's schedule and lies outside the engine.
+
+At the merge the tone numbers are compared. With d = (peer tone - local tone)
+modulo 2^16, d = 0 starts the merge. A d from 1 to 32767 means the local tone
+is older: it is dropped without finished rows or a downstream block, and the
+peer block waits for the next local tone. Any other d means the peer block is
+older: it is dropped and the P banks are freed for the next one. Either
+mismatch sets the tone mismatch bit of STATUS.
+
+Arithmetic
+----------
+
+Every value in the datapath is an integer, and the reference model in
+``model/qrd_arith.py`` is the authority on every bit of it. The RTL matches
+the model exactly and the testbench compares the two word for word.
+
+Formats
+~~~~~~~
+
+============================  ===============================  =====================  ===========================
+quantity                      format                           range of the integer   real value
+============================  ===============================  =====================  ===========================
+entry (I or Q)                signed 16 bits, 12 fraction      -32767 to 32767        integer / 4096
+cosine c                      unsigned 12 bits, 11 fraction    0 to 2048              integer / 2048
+sine s, phase p (each part)   signed 12 bits, 11 fraction      -2047 to 2047          integer / 2048
+phase identity flag           1 bit                            0 or 1                 p = 1 exactly when set
+pivot magnitude m             unsigned 15 bits, 12 fraction    0 to 32767             integer / 4096
+energy V                      unsigned 32 bits, 24 fraction    0 to 3 x 2^30          integer / 2^24
+rsqrt mantissa R              unsigned 15 bits, 14 fraction    0 to 32767             integer / 16384
+half shift h                  unsigned 4 bits                  0 to 15
+normalized entry w            signed 16 bits, 14 fraction      -16385 to 16385        integer / 16384
+reciprocal of a diagonal      R, h and a zero flag                                    R x 2^(h - 18)
+back-substitution sum         signed 40 bits, 24 fraction                             integer / 2^24
+============================  ===============================  =====================  ===========================
+
+An entry never holds -32768, so 0x8000 never appears in an entry field that
+the engine sends. The stream receiver turns an input field of -32768 into
+-32767 and reports a saturation. The link receivers rely on this to recognise
+a header word anywhere.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each output of a multiply or multiply-add is formed at full precision and
+rounded once, half up. Dropping k bits from v gives ``(v + 2^(k-1)) >> k``
+with an arithmetic shift, so -2.5 LSB becomes -2 and 2.5 becomes 3. The
+result is then saturated symmetrically to its format's range.
+
+Saturation of an entry, of a pivot magnitude or of a back-substitution value
+is a saturation event (bit 0 of STATUS). The limits of the coefficients are
+part of their format and raise no event, because a cosine of 1.0 and a phase
+part at full scale are ordinary values. c is limited to 2048 and each part of
+s and p to plus or minus 2047.
+
+Phase factor and magnitude of a pivot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of every column, in the local step and in the merge alike, the
+generation cell reads the pivot row's entry x in that column and forms:
+
+- V = xr^2 + xi^2, then R and h = rsqrt(V) (see the next section)
+- m = sqrt(V), saturated to 32767 (a saturation event)
+- pr = round(xr R, 19 - h) and pi = round(xi R, 19 - h), each saturated to
+  plus or minus 2047
+
+A zero pivot (V = 0) gives m = 0 and sets the phase identity flag. So does a
+pivot whose rounded real part is exactly 2048 and whose rounded imaginary
+part is 0, so that rows with positive real pivots pass the phase multiplier
+unchanged. Where the flag is set, pr and pi are not used. A zero pivot also
+raises the zero event (bit 5 of STATUS). In the merge, the pivot entry is the
+value that the cells left in the local row after step 2, so p and m are
+computed again rather than carried over.
+
+Rotation coefficients
+~~~~~~~~~~~~~~~~~~~~~
+
+For the pivot magnitude m, the column's phase p and the entry y to be
+eliminated, the generation cell forms:
+
+=================  ======================================================  ===================
+value              computation                                             multiply
+=================  ======================================================  ===================
+V                  m^2 + yr^2 + yi^2, unsigned 32 bits                     three 16 by 16
+R, h               rsqrt(V)                                                13 by 8
+c                  min(round(m R, 19 - h), 2048)                           15 by 15
+wr, wi             round(yr R, 16 - h), round(yi R, 16 - h)                16 by 15
+sr, si             round(pr wr + pi wi, 14), round(pi wr - pr wi, 14)      12 by 16
+sr, si (flag set)  round(wr, 3), round(-wi, 3)                             none
+next m             sqrt(V), saturated to 32767                             15 by 15
+=================  ======================================================  ===================
+
+Both parts of s are saturated to plus or minus 2047. V is never 0 here,
+because the rotation is skipped when y is 0, so h lies between 0 and 15 and
+every shift above is at least 1. The bound on w holds because the magnitude
+of y never exceeds n = sqrt(V).
+
+The next m is the magnitude of the new pivot p n. The generation cell keeps m
+itself, so the next rotation does not wait for the cells, and p stays the
+same for the whole column.
+
+Rotation of an element pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every column k from the current column j to 63, a cell replaces the pivot
+row's entry x and the other row's entry y with x' = c x + s y and
+y' = -conj(s) x + c y:
+
+=========  =================================  ===========================
+output     full-precision sum                 then
+=========  =================================  ===========================
+x'r        c xr + sr yr - si yi               round by 11, saturate
+x'i        c xi + sr yi + si yr               round by 11, saturate
+y'r        c yr - sr xr - si xi               round by 11, saturate
+y'i        c yi + si xr - sr xi               round by 11, saturate
+=========  =================================  ===========================
+
+Each sum has three 12 by 16 products and fits 29 bits. The other row's entry
+in column j is then written as exact zero, whatever its sum gives, so a later
+merge finds it zero and skips it. The pivot row's entry in column j is
+updated like any other column.
+
+A rotation whose y in column j is exactly zero in both parts is skipped. The
+rows are left as they are, the pivot magnitude does not change and no
+coefficients are formed.
+
+Finished rows
+~~~~~~~~~~~~~
+
+Finished row i is written to the store with its diagonal replaced by (m, 0),
+where m is the pivot magnitude at the end of the row's last column, and every
+entry e past the diagonal is multiplied by conj(p):
+
+- the real part is round(pr er + pi ei, 11), saturated
+- the imaginary part is round(pr ei - pi er, 11), saturated
+
+Where the identity flag is set the entries pass unchanged. The entries before
+the diagonal are exact zeros and are not stored.
+
+Reciprocal of a diagonal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reciprocal of a diagonal m is rsqrt(m^2), kept as R and h, so that 1/m in
+entry units is R x 2^(h - 18). It covers every diagonal from 1 LSB
+(1/m = 4096) to 32767 LSB without overflow. For example a diagonal of 0.1
+(409 LSB) has R = 20510 and h = 7, which stands for 10.01. A zero diagonal
+gives R = 0 and h = 0 with the zero flag set, and raises the zero event.
+
+Back-substitution
+~~~~~~~~~~~~~~~~~
+
+The unit solves rows i = 15 down to 0. For row i it forms the complex sum
+
+  A = b_i x 2^12 - (sum over k > i of R[i][k] x_k)
+
+exactly, one complex multiply-accumulate (four 16 by 16 products) a cycle, in
+a 40-bit signed accumulator for each part. The x_k for k from 16 to 63 come
+from the host vector, and those up to 15 are the unit's own earlier results.
+Because the sum is exact, the order of its terms is free. Then, for each
+part:
+
+1. t = round(A, 12), saturated to an entry
+2. x_i = round(t R, 18 - h), saturated to an entry, with the row's R and h
+
+A row with a zero diagonal gives x_i = 0.
+
+Generation path
+~~~~~~~~~~~~~~~
+
+Every multiply above is 16 by 16 bits or smaller and takes two pipeline
+stages, every stage holds at most one 32-bit add with saturation, and every
+variable shift is a barrel shift. The recurrence runs from an updated pivot
+magnitude to the next rotation's coefficients at the array's input registers.
+The architecture allows it 20 cycles and the plan 17. The generation cell is
+built to the stage plan below, which takes 15.
+
+=====  ==================================================================
+cycle  stage
+=====  ==================================================================
+1-2    V = m^2 + yr^2 + yi^2 (the products of y are formed ahead)
+3      leading-zero count of V
+4      normalization shift, table index and fraction
+5      table read
+6-7    slope x f
+8      R = base - interpolation
+9-10   m R, y R and (u >> 17) R
+11     round, shift and saturate c, w and the next m (written back here)
+12-13  p conj(w)
+14     round and saturate s into the output registers
+15     array input registers
+=====  ==================================================================
+
+The sweep of one row takes at least 34 cycles at three cells (two cycles for
+each of 17 pairs in column 15), so the recurrence is hidden under it.
+
+Reciprocal square root table
+----------------------------
+
+The reciprocal square root follows the compressed table with linear
+interpolation of Fan and Alimohammad ("A Givens Rotation-Based QR
+Decomposition for MIMO Systems", Section III). Instead of the function at
+every input, our table holds a base value and a slope for each of 128
+segments. The input is an unsigned 32-bit V, and the output is R and h with
+1/sqrt(V) = R x 2^(h - 30).
+
+1. If V is 0, the result is R = 0 and h = 0 with the zero flag set.
+2. The normalization shift 2h is even and keeps ``u = V << 2h`` below 2^32
+   with bit 31 or bit 30 set, so h = (32 - bitlength(V)) / 2, rounded down.
+   This is a leading-zero count followed by a barrel shift.
+3. The mantissa M = u[31:16] lies in [2^14, 2^16) and stands for
+   a = M / 2^16 in [1/4, 1). The lower octave is divided more finely than
+   the upper one, because the curve bends more there:
+
+   ==========  ====================  ===================  ==================
+   M[15]       index (7 bits)        fraction f (8 bits)  segment width in a
+   ==========  ====================  ===================  ==================
+   0           {0, M[13:8]}          M[7:0]               2^-8
+   1           {1, M[14:9]}          M[8:1]               2^-7
+   ==========  ====================  ===================  ==================
+
+4. The table gives a 15-bit base and a 13-bit slope for the index, and
+   R = base - ((slope f + 2^11) >> 12). R lies between 16384 and 32767 and
+   approximates 2^14 / sqrt(a).
+
+The square root of V, wherever the datapath needs it, is formed from the same
+R as round((u >> 17) R, 13 + h), saturated to 32767. The operand u >> 17 has
+15 bits, so the product is 15 by 15 bits.
+
+The table is the combinational module ``rtl/qrd_rsqrt_rom.sv`` (index in,
+base and slope out), which ``model/make_rsqrt_rom.py`` writes from the table
+in the model. The script fits each segment's line for the least maximum error
+against the exact function over both ends of every fraction step, then keeps
+the base at or below 32767, so the first segment's base stands for
+2.0 - 2^-14. Over 100,000 random 32-bit inputs and the edge values, R is
+within 1.46 LSB of 2^14 / sqrt(a), and the fit allows 1.59 LSB at most. That
+is a relative error below 1 x 10^-4, a fifth of an LSB of c.
+
+Memories
+--------
+
+The eight banks are single-port 256x64 SRAMs (``fakeram_256x64``), each behind
+``qrd_sram``. A word holds two complex entries, so a 64-entry row takes 32
+words and a 16-row block 512 words, which is one bank pair.
+
+=======  ====================================================================
+banks    content
+=======  ====================================================================
+L0, L1   local slot A: one tone's 16 rows, 512 words
+L2, L3   local slot B
+P0, P1   the received peer block, which becomes the residual
+F0, F1   the finished-row store: finished rows, reciprocals, one host vector
+         and its results
+=======  ====================================================================
+
+A data word is {Q1, I1, Q0, I0} from bit 63 down: entry 0 (the even column)
+in the low half with its real part in bits 15:0, and entry 1 in the high
+half. In a row block, word w of row r is at pair address 32 r + w and holds
+columns 2w and 2w+1. Consecutive words of a row alternate between the two
+banks of a pair (even words in the first bank), so a pair moves a row at up
+to two words a cycle.
+
+The finished-row store uses 504 of its 512 words:
+
+=============  ===========================================================
+pair address   content
+=============  ===========================================================
+0 to 455       finished rows. Row i starts on a word boundary with column
+               i and takes (65 - i) / 2 words, rounded down. The last word
+               of an odd-length row has a zero upper entry.
+456 to 463     reciprocals, two rows a word (row 2w in the low half)
+464 to 495     the host vector being solved
+496 to 503     its results
+=============  ===========================================================
+
+Starting every row on a word boundary costs 8 words over packing, and saves
+partial-word writes, which the macro cannot do.
+
+Each bank of a pair has fixed cycles: one reads on even cycles and writes on
+odd ones, the other the reverse. The sequencer schedules every bank access
+statically on that rule, and small FIFOs on the array's side absorb the
+three-in-four rate of three cells and the rows with an odd number of words.
+``qrd_sram`` asserts that no bank is ever asked to read and write in one
+cycle. Port traffic only uses a pair that the array is not using in that
+step, so the ports see the array only as back-pressure. The cycle-by-cycle
+schedule, the FIFO depths and their derivation are in ``schedule.rst``.
+
+Throughput
+----------
+
+In column j of the local step, each of the 15 - j rotations updates the
+64 - j element pairs from column j on. Over the 16 columns that gives
+
+  sum over j of (15 - j)(64 - j) = 7,120 pairs.
+
+A cell takes one pair every two cycles, and in the last round of a row some
+cells can be idle, so a row of 64 - j pairs takes 2 ceil((64 - j) / N) cycles
+at N cells. The floors of the local step are therefore 14,240 cycles at one
+cell, 7,176 at two and 4,830 at three. Pivot changes cost no sweep time,
+because the second pivot buffer loads the next pivot row, and the phase
+factor costs none, because the phase multiplier applies it on the way to the
+store.
+
+The requirement of about 7,200 cycles at two cells, scaling inversely with
+the count, is taken as a product of cycles and cells of at most 14,800. That
+is the floor of 14,352 cycle-cells at two cells with 448 to spare, or 14 cycles
+a column for pipeline fill and the pivot handover. The testbench's sustained
+workload measures it from the local step's first bank read to its last bank
+write, prints ``FIGURE local_cycles N`` and ``FIGURE rotation_cells N``, and
+the engine also reports the figure in the LOCAL_CYCLES register.
+
+A merge against another engine's upper-trapezoidal rows takes
+sum over j of (j + 1)(64 - j) = 7,344 pairs, so a tone occupies the array for
+about 14,600 cycles at two cells. A merge against a residual takes none.
+
+Clocks, resets and modes
+------------------------
+
+============  ==============  =================================  =====================================
+clock         pin             func mode                          shift mode
+============  ==============  =================================  =====================================
+``clk``       south edge      1.0 GHz compute clock              100 MHz shift clock for every flop
+``ring_clk``  north edge      100 MHz, asynchronous to ``clk``   unused, ``qrd_clock_mux`` puts the
+                                                                 ring domain on ``clk``
+============  ==============  =================================  =====================================
+
+``rst_n`` and ``ring_rst_n`` each assert asynchronously and deassert through
+a ``qrd_reset_sync`` in their own domain. Every other flop resets
+synchronously, so that it maps to a scan flop. While a domain is in reset,
+none of its ports accepts or offers a transfer. The configuration registers
+live in the ring domain, so a compute reset alone keeps them, and the
+register ring keeps answering through a compute reset. What each reset alone
+does in the middle of traffic is stated in ``interface.rst``.
+
+The two modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift
+(``scan_mode`` = 1, ``scan_en`` = 1). Full scan uses 16 chains balanced to
+within one flop, stitched after placement, and only the reset synchronizers'
+flops stay off the chains. Clock gating is used throughout through
+``qrd_clock_gate``, whose test enable is ``scan_en``. Every gate's enable
+includes its domain's synchronized reset, so a synchronous reset reaches the
+flops behind it. ``scan_mode`` is static: it changes only with both clocks
+stopped, and both resets are applied after leaving shift. Chains that cross
+from the ring domain's subtree into clk's get hold repair or a lockup latch.
+Clock, reset and test inputs take no pin register, and ``scan_en`` gets a
+buffer tree.
+
+Timing budget
+-------------
+
+Every stage is budgeted at SS, 0.63 V and 100 C with 5% OCV:
+
+================================================  ========
+item                                              ps
+================================================  ========
+clock period                                      1,000
+setup uncertainty                                 -30
+5% derate on a full-length data path              -45
+5% derate on the unshared part of the clock path  -20
+scan flop clock-to-output and setup (SDFHx1)      -105
+local skew                                        -40
+logic and wire left for one stage                 760
+================================================  ========
+
+So a 16-bit multiply with its rounding takes two stages, and a stage holds at
+most one 32-bit add with saturation. A bank's clock-to-output is 218 ps before
+the 10% derate of its typical-only view, so the read data is registered
+beside each bank before it enters the crossbar. Each bank's address, data and
+enables come from the crossbar's output registers 40 to 80 um away, because
+the macro's view asks 50 ps of hold at every corner and the wire supplies
+most of it.
+
+The stream ports have 400 ps of external delay and the links 350 ps, which
+leaves 600 ps or more inside the block. Every stream, link and ring data or
+valid input drives a register at its pin, and every such output comes from
+one, so each port path is one wire and a flop. A ready input drives the load
+enables of a two-entry skid buffer beside its pins. The ring has 5 ns of its
+10 ns period on each side. Any multicycle or false path inside one clock
+needs a proof or a testbench assertion, and the crossing between the two
+clocks is a four-phase handshake over ``qrd_sync`` synchronizers.
+
+Floorplan
+---------
+
+The block is one flat level, ``qrd``. With ROTATION_CELLS at 2, the estimate
+is about 8,000 um2 of standard cells, scan flops and hold cells included,
+and the eight banks take 8 x 16.72 x 42.0 = 5,618 um2. At 48% utilization,
+counting cells, taps and macros over the core area, the core needs
+
+  (8,000 + 5,618) / 0.48 = 28,371 um2.
+
+A core of 161 x 177 um (28,497 um2, aspect ratio 1.10) meets it with 47.8%
+utilization and stays under the limit of 1.2. The outline is fixed at RTL
+freeze from the measured netlist with the same rule.
+
+The banks ring the array, two on each side, so no bank is more than about
+half the core away from the cells. Every bank keeps its long side vertical
+(orientation N, FN, S or FS), because its pins and power stripes are on M4,
+which is horizontal. On the west and east sides the pin edge faces the array.
+On the north and south sides it faces the channel between the two banks.
+Each bank is turned so that its clock, enable and address pins lie toward the
+middle of the die::
+
+                      north: ring_*, ring_clk, scan_*
+        +-------------------------------------------------+
+        |        [L2 S]    ring hop, regs    [L3 FS]      |
+        | [P0 S]                                 [F0 FS]  |
+  west: |              sequencer, generation              | east:
+  up_*  |             rotation array, shuffle             | dn_*
+        | [P1 FN]                                [F1 N]   |
+        |        [L0 FN]  stream in and out  [L1 N]       |
+        +-------------------------------------------------+
+                  south: s_axis_*, m_axis_*, clk, rst_n
+
+A west or east side holds two banks and a channel in 2 x 42 + 20 = 104 um of
+its 177 um. A north or south side holds two banks and a channel in
+2 x 16.72 + 20 = 53 um of its 161 um, and the banks reach 42 um into the
+core. Each channel of about 20 um carries that edge's port registers, the
+clock trunk, the bank wiring and the banks' hold cells.
+
+The power grid has M1 and M2 rails, M5 and M6 straps with a macro grid over
+each bank's M4 stripes, M7 straps, and M8 and M9 straps that carry the
+chip's power, with the supply pins on M9. Signals use M1 to M7. The clock
+enters at the middle of the south edge and runs on a trunk to the centre,
+from where one tree bounded in skew reaches every register and the SRAM
+clock pins. The limits are 350 ps of insertion and 80 ps of skew, measured in
+func mode.
+
+Verification
+------------
+
+The reference model is Python 3 with numpy. ``model/qrd_arith.py`` holds the
+bit-exact arithmetic as functions, and ``model/qrd_model.py`` runs a whole
+tone: local step, merge, finished rows, reciprocals, blocks and
+back-substitution. ``model/make_cases.py`` writes the test vectors in
+``tests/cases``, which the testbench compares against word for word, and
+``tests/cases/README.rst`` gives their format.
+
+Bit-exact agreement is the real check, and a floating-point check guards the
+model itself. ``model/check_model.py`` runs every case through the model,
+compares R^H R with the input's H^H H, and compares R with numpy's QR of the
+stacked input rows after turning each row so that its diagonal is real and
+positive. With the merge on, the input rows are the local and peer rows, and
+the residual joins R on the output side of the first check. For a tone
+without saturation, the largest error of R^H R must stay within 4 x 10^-3 of
+the largest diagonal of H^H H. When every diagonal is also 0.05 or more, the
+largest entry error of R must stay within 4 x 10^-3 of the largest column
+norm of the input. Over the present cases the worst figures are 2.7 x 10^-3
+and 2.1 x 10^-3. A -40 dB crosstalk tone lands within about 6 LSB of
+numpy's R, most of which comes from the 11 fraction bits of c and s.
