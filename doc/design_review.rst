@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements
+alone, by working concrete cases through it. Every finding below was accepted
+and the specification carries its fix. The last column names the test or run
+that covers the finding and, where it has been run, what it showed. A finding
+whose covering run has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - DR-01
+     - Pivot 1.0 against y = 0.01: the exact cosine 0.99995 rounds to 2048/2048,
+       which a signed Q0.11 word cannot hold, so it saturated and every column
+       lost up to 16 LSB of its pivot.
+     - high
+     - c is unsigned Q1.11 and holds 1.0 exactly. s and the phase factors
+       saturate at plus or minus (1 - 2^-11).
+     - rotation cell and generation cell unit tests (directed small y, one LSB,
+       identity); bench ``test=arith``
+   * - DR-02
+     - Engine A with no upstream peer forwarded nothing, so B waited on its
+       link forever and filled both local slots.
+     - high
+     - With the merge off the local rows are sent downstream and kept as
+       finished rows. With it on the residual is sent.
+     - bench ``test=links`` (peer model in both roles, checked against the
+       model)
+   * - DR-03
+     - Rounded c and s left 1 LSB in the eliminated entry, so the next merge
+       found no exact zeros and ran 14,464 pairs instead of 7,344.
+     - high
+     - The cell writes an exact zero for the entry it eliminates.
+     - rotation cell unit test; bench ``test=links`` with a residual peer
+       block
+   * - DR-04
+     - A read answered through the synchronizers arrived two to four ring
+       cycles late and collided with packets behind it. The hop hung during a
+       compute reset.
+     - high
+     - The hop answers every request in place in one ring_clk. Writes to the
+       compute domain are posted and a second one while the first is crossing
+       is answered busy. Reads come from ring-domain copies. During a compute
+       reset the answer carries an in-reset status.
+     - bench ``test=ring``
+   * - DR-05
+     - Running each new pivot's phase rotation through the cells gave about
+       7,640 cycles at two cells, and the goal was locked 11% looser than the
+       requirement.
+     - high
+     - The pivot keeps its phase through a column and each finished row gets
+       its phase factor once, on the way to the store. Two pivot buffers hide
+       pivot changes. The goal is a product of at most 14,800 cycle-cells.
+     - bench ``test=workload`` (FIGURE local_cycles, rotation_cells);
+       ``tests/bench`` runs at one and three cells
+   * - DR-06
+     - Pulsed credits were lost or doubled when one side of a link was reset,
+       and a half-sent block was misframed.
+     - high
+     - The credit is a level. Every block starts with a header. A receiver
+       leaving reset or seeing a header in mid-block discards the partial
+       block, and a sender restarts from a header.
+     - bench ``test=link_reset``
+   * - DR-07
+     - A compute reset in mid-load, or enabling the merge at tone 40 while the
+       peer was at tone 0, paired every later tone with the wrong peer block.
+     - high
+     - Every block carries its tone number. The merge checks it, drops the
+       older block on a mismatch and sets a status bit.
+     - bench ``test=link_reset`` and ``test=links`` (merge enabled at tone 40)
+   * - DR-08
+     - A pin register on scan_en would shift pattern data into the scan enable
+       itself, and a chained scan_mode register would switch the ring clock
+       mid-shift.
+     - medium
+     - Clock, reset and test inputs take no pin register, and scan_en gets a
+       buffer tree.
+     - shift simulation through all 16 chains on the scan netlist
+       (``make scan-sim``)
+   * - DR-09
+     - A zero pivot gave a zero phase factor, which erased the row. Two equal
+       rows left a pivot of 9 LSB whose reciprocal overflowed.
+     - medium
+     - A zero pivot takes the phase factor 1. The reciprocal of a diagonal is
+       a mantissa and a shift. rsqrt(0) and a zero diagonal are defined and
+       flagged.
+     - bench ``test=arith`` (permutation block, zero column, duplicate rows,
+       pivot 0.1) against the model and a floating-point QR
+   * - DR-10
+     - At three cells, odd write latencies made the array write a bank in the
+       cycle it was being read, 153 to 2,061 times a tone.
+     - high
+     - Each bank of a pair has fixed read and write cycles, with small FIFOs on
+       the array's side sized from a three-cell schedule.
+     - ``tests/bench`` run at three cells with the bank assertion on
+   * - DR-11
+     - The stage budget ignored the scan flop's delay, derates and skew, so 840
+       ps was really about 760.
+     - medium
+     - The budget is 760 ps. A multiply takes two stages and the generation
+       path is planned at 17 cycles or fewer against the limit of 20.
+     - first placement at SS: rotation cell and generation path stage slack,
+       SLVT share, recurrence count (runs record)
+   * - DR-12
+     - The SRAM view asks 50 ps of hold at every corner, which a flop beside
+       the pins cannot give at FF.
+     - medium
+     - Bank inputs come from crossbar registers 40 to 80 um away and only the
+       read data is registered beside the pins.
+     - FF hold report on the 592 SRAM input pins after the clock tree
+   * - DR-13
+     - A full flat run was planned at well under an hour, against about 100
+       minutes seen for a similar block.
+     - low
+     - A full run is planned at 1.5 to 2 hours and about 20 GB, and CI stops at
+       global placement.
+     - runs table (wall time and peak memory of every run to GDS)
+   * - DR-14
+     - With host vectors queued behind channel rows on one input stream, the
+       finished-row store either deadlocked or solved a vector against the
+       wrong tone.
+     - high
+     - The store is released once its configured number of vectors is solved
+       and its rows and results are sent. Any other vector is dropped with an
+       error result. The host ordering rule is stated.
+     - bench ``test=store``
+   * - DR-15
+     - An answered ring packet kept a hop count of zero, so every later hop
+       performed it again.
+     - high
+     - The answering hop marks the packet as a response, and responses are
+       forwarded unchanged.
+     - bench ``test=ring`` (bench hops on both sides)
+   * - DR-16
+     - With the configuration on the compute reset, a compute reset alone
+       silently switched the merge off.
+     - medium
+     - The configuration lives in the ring domain. After a compute reset the
+       engine takes nothing until its enable is set.
+     - bench ``test=resets``
+   * - DR-17
+     - A clock gate enabled by "ready or not valid" kept its flops from their
+       synchronous reset while tready was low.
+     - medium
+     - Every gate's enable includes its domain's synchronized reset.
+     - four-state reset simulation with tready held low (``make xsim``);
+       bench ``test=resets``
+   * - DR-18
+     - A registered ready input told the engine of a stall one cycle late, so
+       a word was lost or repeated.
+     - medium
+     - A ready input drives the load enables of a skid buffer beside its pins.
+     - bench ``test=backpressure``
+   * - DR-19
+     - A full-scale entry saturated on rotation with no input range stated and
+       no flag.
+     - medium
+     - The interface states the input range, and any saturation sets a sticky
+       status bit.
+     - bench ``test=arith`` (full-scale block, status bit)
+   * - DR-20
+     - Chained as planned, three engines finish pivots in columns 0 to 15 and
+       the chain is not one factorization of the 64 lines.
+     - medium
+     - None in the engine, which does what the requirements state. The
+       integration notes give the behaviour under each configuration and leave
+       the merge schedule to the chipset.
+     - bench ``test=links`` shows the stated behaviour
+   * - DR-21
+     - Packed finished rows started mid-word, and without a write mask writing
+       them cleared the previous row's last entry.
+     - low
+     - Each finished row starts on a word boundary (456 words).
+     - bench ``test=workload`` checks every finished-row word
+   * - DR-22
+     - In shift the ring flops are clocked from clk through the multiplexer,
+       chains cross between subtrees and fail hold, and the ring flops would
+       spoil the func clock figures.
+     - low
+     - Crossing chains get hold repair or a lockup latch. The func constraints
+       hold scan_en and scan_mode at 0 and the clock limits are measured in
+       func.
+     - sign-off hold in shift at FF; shift simulation
+   * - DR-23
+     - An early or late tlast, or tuser on a single row, misframed tones or
+       overwrote a slot.
+     - medium
+     - Every receiver counts words, takes tuser from the header, bounds its
+       addresses and discards a malformed block up to its last word with a
+       sticky error.
+     - bench ``test=malformed`` and ``test=resets`` (reset at words 1, 256 and
+       511)
+   * - DR-24
+     - Banks were allowed only N and FN, which put the north banks' control
+       pins at the die edge, 41 um farther from the array.
+     - low
+     - N, FN, S and FS are allowed and each bank turns its control pins toward
+       the middle.
+     - floorplan check (``make check-floorplan``); bank path table
+   * - DR-25
+     - The SRAM view's 10% derate is small against the kit's TT-to-SS ratio of
+       1.36 to 1.58.
+     - low
+     - None needed: the read data is registered beside the pins and that stage
+       keeps about 500 ps.
+     - bank path table (read stage slack)
+   * - DR-26
+     - The locked ceiling of 100,000 cells lets synthesis reach 150,000.
+     - low
+     - None. The ceiling guards against a runaway synthesis. ROTATION_CELLS is
+       chosen from the first synthesis's count.
+     - runs table (cell count for each ROTATION_CELLS tried)
+   * - DR-27
+     - Sign-off adds 3 mW to each SRAM's own Liberty power, so a bank counts up
+       to about 5.8 mW in the IR-drop check.
+     - low
+     - None. The check is stricter than the requirement and the grid must meet
+       3% with it.
+     - sign-off power and ir items (macro share from the power report)
