@@ -219,10 +219,11 @@ Register ring
 
 The ring passes 48-bit packets from hop to hop, one packet per ``ring_clk``
 cycle, with no back-pressure. A packet is taken at a rising edge E of
-``ring_clk`` where ``ring_in_valid`` is high. It leaves on ``ring_out_*``
-from edge E+1 to edge E+2, so the next hop samples it at E+2, and a hop adds
-two cycles to the ring whatever the packet is. ``ring_out_data`` is
-meaningful only while ``ring_out_valid`` is high.
+``ring_clk`` where ``ring_in_valid`` is high, straight into the hop's output
+registers. It leaves on ``ring_out_*`` from edge E to edge E+1, so the next
+hop samples it at E+1, and a hop adds exactly one cycle to the ring whatever
+the packet is. ``ring_out_data`` is meaningful only while ``ring_out_valid``
+is high.
 
 ========  ===========================================================
 bits      field

@@ -17,7 +17,22 @@ module qrd_reset_sync (
     end
   end
 
-  // In scan mode the pin drives the domain's reset directly, so the tester controls it.
-  assign reset_sync_n = scan_mode ? reset_in_n : stage_q[1];
+  // In scan mode the pin drives the domain's reset directly, so the tester controls it. The
+  // select is two fixed kit cells, because synthesis built the inferred mux with a consensus
+  // term that kept an arc from the raw reset to every synchronous reset with scan_mode at 0.
+  logic scan_mode_n;
+
+  INVx2_ASAP7_75t_L u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_select (
+    .A1 (reset_in_n),
+    .A2 (scan_mode),
+    .B1 (stage_q[1]),
+    .B2 (scan_mode_n),
+    .Y  (reset_sync_n)
+  );
 
 endmodule

@@ -1,6 +1,6 @@
 // One hop of the register ring, in the ring clock domain.
-// Every packet is sampled into the pin registers and leaves from the output registers one
-// ring_clk later: requests for other hops with the hop count decremented, responses unchanged,
+// Every packet is decoded as it arrives and leaves from the output registers one ring_clk
+// later: requests for other hops with the hop count decremented, responses unchanged,
 // and a request with a hop count of zero answered in place. CONFIG lives here. The clk-side
 // registers are reached through a four-phase handshake that runs continuously: each round
 // carries CONFIG and any posted STATUS clear to clk and brings back a copy of the readable
@@ -40,19 +40,13 @@ module qrd_ring_hop (
   localparam logic [1:0] STATUS_IN_RESET    = 2'd2;
   localparam logic [1:0] STATUS_BAD_ADDRESS = 2'd3;
 
-  // Pin registers
-  logic        in_valid_q;
-  logic [47:0] in_data_q;
+  // Packet as it arrives. The hop has one register stage, the output registers beside the
+  // ring pins, because a packet must leave exactly one ring_clk after it arrives.
+  logic        packet_valid;
+  logic [47:0] packet_data;
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_sync_n) begin
-      in_valid_q <= 1'b0;
-      in_data_q  <= '0;
-    end else begin
-      in_valid_q <= ring_in_valid;
-      in_data_q  <= ring_in_data;
-    end
-  end
+  assign packet_valid = ring_in_valid;
+  assign packet_data  = ring_in_data;
 
   // Packet fields
   logic        is_response;
@@ -62,12 +56,12 @@ module qrd_ring_hop (
   logic [31:0] data;
   logic        for_us;
 
-  assign is_response = in_data_q[47];
-  assign is_write    = in_data_q[44];
-  assign hop_count   = in_data_q[43:40];
-  assign address     = in_data_q[39:32];
-  assign data        = in_data_q[31:0];
-  assign for_us      = in_valid_q & ~is_response & (hop_count == 4'd0);
+  assign is_response = packet_data[47];
+  assign is_write    = packet_data[44];
+  assign hop_count   = packet_data[43:40];
+  assign address     = packet_data[39:32];
+  assign data        = packet_data[31:0];
+  assign for_us      = packet_valid & ~is_response & (hop_count == 4'd0);
 
   // Compute domain state seen from the ring
   logic compute_running;
@@ -172,15 +166,15 @@ module qrd_ring_hop (
       ring_out_valid <= 1'b0;
       ring_out_data  <= '0;
     end else begin
-      ring_out_valid <= in_valid_q;
-      if (~in_valid_q) begin
+      ring_out_valid <= packet_valid;
+      if (~packet_valid) begin
         ring_out_data <= '0;
       end else if (is_response) begin
-        ring_out_data <= in_data_q;
+        ring_out_data <= packet_data;
       end else if (for_us) begin
         ring_out_data <= {1'b1, answer_status, is_write, 4'd0, address, answer_data};
       end else begin
-        ring_out_data <= {in_data_q[47:44], hop_count - 4'd1, in_data_q[39:0]};
+        ring_out_data <= {packet_data[47:44], hop_count - 4'd1, packet_data[39:0]};
       end
     end
   end
