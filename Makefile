@@ -1,0 +1,131 @@
+# Denbigh-QRD build, from RTL to a placed block
+
+DESIGN := qrd
+BUILD ?= build/$(DESIGN)
+THREADS ?= 8
+PYTHON ?= python3
+
+# Sources
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := LVT SLVT
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
+LIB_FILES := $(SLOW_LIBS) $(MACRO_LIBS)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export LIB_FILES LEF_FILES
+
+# Synthesis may not use flops without a scan twin, scan flops and clock gates (placed by hand or by the scan
+# step), latches, or the narrow cells that crowd the lower metal.
+# DFFASRHQNx1 has no scan twin either but stays allowed, because the reset synchronizers need a flop with a
+# clear. They are the only such flops and stay off the chains.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* SDF* ICG* DHL* DLL*
+
+# Stage inputs, hashed so that a stage is redone when their content changes, not their dates
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/design.tcl flow/checks.tcl $(FUNC_SDC)
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl
+SCAN_SWAP_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl
+SCAN_STITCH_INPUTS := $(FLOW_COMMON) flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan place report image check-floorplan check-floorplan-bad early ci-flow clean FORCE
+
+all: place image check-floorplan
+
+ci-flow: place check-floorplan check-floorplan-bad early
+
+# Each content stamp holds the hashes of its stage's inputs, the stamp of the stage before and the settings
+# given on the command line, and is rewritten only when these change.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_DONT_USE) $(LIB_FILES))
+
+$(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS) $(BUILD)/stamps/synth,$(LEF_FILES))
+
+$(BUILD)/stamps/scan_swap: $(BUILD)/stamps/floorplan FORCE
+	$(call stamp,$(SCAN_SWAP_INPUTS) $(BUILD)/stamps/floorplan,)
+
+$(BUILD)/stamps/scan_stitch: $(BUILD)/stamps/scan_swap FORCE
+	$(call stamp,$(SCAN_STITCH_INPUTS) $(BUILD)/stamps/scan_swap,)
+
+$(BUILD)/stamps/place: $(BUILD)/stamps/scan_stitch FORCE
+	$(call stamp,$(PLACE_INPUTS) $(BUILD)/stamps/scan_stitch,)
+
+FORCE:
+
+# Synthesis
+synth: $(BUILD)/synth/qrd.v
+
+$(BUILD)/synth/qrd.v: $(BUILD)/stamps/synth
+	$(SYNTHESIZE)
+
+# Floorplan and power grid
+floorplan: $(BUILD)/2_1_floorplan.odb
+
+$(BUILD)/floorplan_plan.tcl: $(BUILD)/stamps/floorplan | $(BUILD)/synth/qrd.v
+	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(BUILD)/synth/qrd.v \
+		$(addprefix --lef ,$(LEF_FILES)) --out $@
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan $(BUILD)/floorplan_plan.tcl | $(BUILD)/synth/qrd.v
+	$(call layout,floorplan,NETLIST=$(BUILD)/synth/qrd.v FLOORPLAN_PLAN=$(BUILD)/floorplan_plan.tcl)
+
+# Scan
+scan: $(BUILD)/3_2_scan_stitch.odb
+
+$(BUILD)/2_2_scan_swap.odb: $(BUILD)/stamps/scan_swap | $(BUILD)/2_1_floorplan.odb
+	$(call layout,scan_swap,)
+
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/stamps/scan_stitch | $(BUILD)/2_2_scan_swap.odb
+	$(call layout,scan_stitch,)
+
+# Placement
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place | $(BUILD)/3_2_scan_stitch.odb
+	$(call layout,place,)
+
+# Timing by unit and threshold mix of the placed block
+report: $(BUILD)/3_place.odb
+	$(call layout,report_place,)
+
+# Picture of the placed block
+image: $(BUILD)/3_place.png
+
+$(BUILD)/3_place.png: $(BUILD)/stamps/place flow/image.tcl | $(BUILD)/3_place.odb
+	IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+# Floorplan, scan and settings check, on the placed block and on a copy broken on purpose
+check-floorplan: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
+		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES))
+
+check-floorplan-bad: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
+		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES)) \
+		--break tests/cases/floorplan_bad.json --expect-fail
+
+# Constraints and taps, before routing
+early: $(BUILD)/3_place.odb
+	signoff run signoff/qrd.toml --early $(BUILD)/3_place.def
+
+clean:
+	rm -rf $(BUILD)

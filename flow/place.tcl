@@ -1,0 +1,41 @@
+# Placement and repair at the slow corner
+
+source flow/load.tcl
+source flow/checks.tcl
+read_db $::env(RESULTS)/3_2_scan_stitch.odb
+source flow/design.tcl
+check_constraints
+
+# Global placement
+# The chains were stitched on the first placement, so this one goes on from it and keeps them short.
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+write_db $::env(RESULTS)/3_3_place_gp.odb
+write_def $::env(RESULTS)/3_3_place_gp.def
+
+# Repair
+repair_design
+repair_timing -setup
+estimate_parasitics -placement
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+# Reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout}
+report_wns
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v
