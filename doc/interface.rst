@@ -59,8 +59,9 @@ scan_out          out  16     clk (shift)  north            scan chain outputs
 
 Each port is driven in the sign-off setup by a BUFx4_ASAP7_75t_L and loaded
 with 4 fF. The scan ports are timed in the shift constraints only. The top
-module has one parameter, ``ROTATION_CELLS`` (1 to 3, 2 by default), which
-changes throughput and nothing at the ports.
+module has one parameter, ``ROTATION_CELLS`` (1 to 3, 1 as delivered), which
+changes throughput and nothing at the ports. The low digit of the ID register
+gives its value.
 
 Words and blocks
 ----------------
@@ -256,7 +257,8 @@ Register map
 =======  ============  ======  ========================  ==============================================
 address  name          domain  access                    content
 =======  ============  ======  ========================  ==============================================
-0x00     ID            ring    read                      0x5152_D001
+0x00     ID            ring    read                      0x5152_D000 plus ROTATION_CELLS
+                                                         (0x5152_D001 as delivered)
 0x01     CONFIG        ring    read, write               [0] enable, [1] merge_enable,
                                                          [2] forward_enable, [6:4] vectors_per_tone
                                                          (0 to 7). Other bits read 0. Reset value 0.

@@ -35,7 +35,7 @@ crossbar, and the sequencer schedules every bank access in advance.
      - phase factor and magnitude of each pivot, c and s of each rotation, next pivot magnitude, reciprocal of each diagonal
    * - rotation array
      - ``qrd_rot_array``, ``qrd_rot_cell``
-     - ROTATION_CELLS cells (1 to 3, 2 by default), each applying one element pair every two cycles, and two pivot-row buffers
+     - ROTATION_CELLS cells (1 to 3, 1 as delivered), each applying one element pair every two cycles, and two pivot-row buffers
    * - phase multiplier
      - ``qrd_phase_mul``
      - multiplies each finished row by conj(p) on its way to the finished-row store
@@ -452,7 +452,26 @@ the engine also reports the figure in the LOCAL_CYCLES register.
 
 A merge against another engine's upper-trapezoidal rows takes
 sum over j of (j + 1)(64 - j) = 7,344 pairs, so a tone occupies the array for
-about 14,600 cycles at two cells. A merge against a residual takes none.
+about 14,600 cycles at two cells and 29,200 at one. A merge against a
+residual takes none.
+
+The cell count is chosen from the synthesized size, because the requirement
+sets the block at about 50,000 cells and accepts one to three cells. The
+rotation cells are a small part of the block, and the pivot buffers, queues
+and the other units are the same at every count:
+
+=====  ===================  ==============  ===================
+cells  synthesized cells    local step      cycles times cells
+=====  ===================  ==============  ===================
+1      69,990               14,313          14,313
+2      74,025               7,249           14,498
+3      78,606               4,929           14,787
+=====  ===================  ==============  ===================
+
+One cell comes nearest the planned size and keeps the most margin on the
+throughput goal, so the block is delivered with ``ROTATION_CELLS`` = 1. The
+cell counts come from synthesis at the slow corner with registers kept, and
+the local step from the testbench's sustained workload at each count.
 
 Clocks, resets and modes
 ------------------------

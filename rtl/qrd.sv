@@ -1,6 +1,6 @@
 // Denbigh-QRD engine top level
 module qrd #(
-  parameter int ROTATION_CELLS = 2
+  parameter int ROTATION_CELLS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -97,7 +97,9 @@ module qrd #(
   logic [15:0] tone_done_number;
   logic [15:0] local_cycles;
 
-  qrd_ring_hop u_ring_hop (
+  qrd_ring_hop #(
+    .ROTATION_CELLS(ROTATION_CELLS)
+  ) u_ring_hop (
     .ring_clk             (ring_domain_clk),
     .ring_rst_sync_n      (ring_rst_sync_n),
     .scan_en              (scan_en),

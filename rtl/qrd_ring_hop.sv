@@ -5,7 +5,9 @@
 // registers are reached through a four-phase handshake that runs continuously: each round
 // carries CONFIG and any posted STATUS clear to clk and brings back a copy of the readable
 // registers, which is what reads return.
-module qrd_ring_hop (
+module qrd_ring_hop #(
+  parameter int ROTATION_CELLS = 1
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_sync_n,
   input  logic        scan_en,
@@ -26,7 +28,8 @@ module qrd_ring_hop (
   input  logic [15:0] readback_local_cycles
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5152_D001;
+  // The low digit of ID gives the rotation cell count, so software and the testbench can read it.
+  localparam logic [31:0] ID_VALUE = 32'h5152_D000 | 32'(ROTATION_CELLS);
 
   localparam logic [7:0] ADDRESS_ID           = 8'h00;
   localparam logic [7:0] ADDRESS_CONFIG       = 8'h01;
