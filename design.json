@@ -75,7 +75,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=links",
+      "+test=link_reset",
+      "+test=resets",
+      "+test=ring",
+      "+test=store",
+      "+test=arith",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=malformed"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,826 @@
+// Test sequences of qrd_tb, included inside the module
+
+    // Cycles of a local step with no skipped rotation, if the cells never idle
+    // except in the last round of a row.
+    function automatic int local_floor_cycles();
+        automatic int total = 0;
+        for (int j = 0; j < 16; j++)
+            total += (15 - j) * 2 * ((64 - j + cells - 1) / cells);
+        return total;
+    endfunction
+
+    // sustained workload
+
+    task automatic test_workload();
+        automatic logic [31:0] local_cycles;
+        automatic logic [31:0] value;
+        automatic longint header [6];
+        automatic longint interval;
+        automatic longint residual_interval;
+
+        watchdog_cycles = 10 * tone_cycle_bound;
+        configure(1, 1, 1, 2);
+        plan_clear();
+        for (int k = 0; k < 6; k++)
+            plan_add(k, k);
+        run_plan(1, 1, 1, 2);
+
+        for (int k = 0; k < 6; k++)
+            header[k] = finished_header_cycle.exists(k) ? finished_header_cycle[k] : 0;
+        interval = (header[4] - header[1]) / 3;
+        residual_interval = header[5] - header[4];
+
+        read_checked(REG_LOCAL_CYCLES, local_cycles);
+        $display("FIGURE local_cycles %0d", local_cycles[15:0]);
+        $display("FIGURE rotation_cells %0d", cells);
+        $display("FIGURE tone_interval_cycles %0d", interval);
+        $display("tone interval %0d cycles with full merges, %0d with a residual peer block", interval, residual_interval);
+
+        if (local_cycles[31:16] !== '0 || local_cycles[15:0] < local_floor_cycles())
+            fail($sformatf("LOCAL_CYCLES reads %0d, below the floor of %0d cycles at %0d cells",
+                           local_cycles, local_floor_cycles(), cells));
+        if (local_cycles[15:0] > interval)
+            fail($sformatf("LOCAL_CYCLES %0d exceeds the tone interval of %0d cycles", local_cycles[15:0], interval));
+
+        // A residual block is zero in columns 0 to 15, so its merge skips every
+        // rotation. Half a full merge (7,344 pairs) on top of the local step means it did not.
+        if (residual_interval > local_cycles[15:0] + 7344 / cells)
+            fail($sformatf("tone 5 (residual peer block) took %0d cycles against %0d for its local step",
+                           residual_interval, local_cycles[15:0]));
+
+        ring_idle(12);
+        read_checked(REG_TONES_DONE, value);
+        if (value !== 32'd6)
+            fail($sformatf("TONES_DONE reads %0d after six tones", value));
+        read_checked(REG_LAST_TONE, value);
+        if (value !== 32'd5)
+            fail($sformatf("LAST_TONE reads %0d, expected 5", value));
+        check_idle_status("after the workload");
+        check_status(expected_status, "after the workload");
+    endtask
+
+    // merge and forwarding settings, tone numbers at the merge
+
+    bit credit_seen = 0;
+
+    always @(posedge clk)
+        if (up_credit === 1'b1)
+            credit_seen <= 1;
+
+    task automatic test_links();
+        automatic logic [31:0] value;
+
+        watchdog_cycles = 12 * tone_cycle_bound;
+
+        // merge off, forwarding on: the local rows go downstream
+        configure(1, 0, 1, 2);
+        credit_seen = 0;
+        plan_clear();
+        plan_add(6, 0);
+        run_plan(0, 1, 0, 2);
+        if (credit_seen)
+            fail("up_credit rose with the merge off");
+
+        // merge on, forwarding on: the residual goes downstream
+        configure(1, 1, 1, 2);
+        plan_clear();
+        plan_add(8, 1);
+        run_plan(1, 1, 1, 2);
+
+        // merge on, forwarding off
+        configure(1, 1, 0, 2);
+        plan_clear();
+        plan_add(7, 2);
+        run_plan(1, 0, 1, 2);
+
+        // merge off, forwarding off
+        configure(1, 0, 0, 2);
+        plan_clear();
+        plan_add(9, 3);
+        run_plan(0, 0, 0, 2);
+        check_status(expected_status, "after the four settings");
+
+        // Merge switched on at tone 40 while the peer is at tone 0: the peer's block is older and dropped.
+        configure(1, 1, 1, 2);
+        send_peer(1, 0);
+        send_peer(0, 40);
+        plan_clear();
+        plan_add(0, 40);
+        run_plan(1, 1, 0, 2);
+        expected_status[1] = 1'b1;
+        if (u_upstream.blocks_sent != 4)
+            fail($sformatf("the upstream peer sent %0d blocks, expected 4", u_upstream.blocks_sent));
+
+        // Local tone 41 is older than the peer's 42, so tone 41 is dropped and 42 merges.
+        expect_tone(3, 42, 1, 1, 2);
+        send_peer(3, 42);
+        send_channel(2, 41);
+        send_channel(3, 42);
+        wait_tone(42, 3 * tone_cycle_bound);
+        for (int v = 0; v < 2; v++)
+            send_vector(3, v, 42);
+        wait_outputs(tone_cycle_bound, "the outputs of tone 42");
+        expected_status[1] = 1'b1;
+
+        ring_idle(12);
+        read_checked(REG_TONES_DONE, value);
+        if (value !== 32'd6)
+            fail($sformatf("TONES_DONE reads %0d after six finished tones and one dropped", value));
+        read_checked(REG_LAST_TONE, value);
+        if (value !== 32'd42)
+            fail($sformatf("LAST_TONE reads %0d, expected 42", value));
+        check_status(expected_status, "after the tone mismatches");
+    endtask
+
+    // each side of a link reset alone
+
+    task automatic wait_sender_words(input int words, input string what);
+        `WAIT_CYCLES(u_upstream.sending && u_upstream.position >= words, 2 * tone_cycle_bound, what)
+    endtask
+
+    task automatic finish_tone(input int number, input logic [15:0] tone, input int vectors);
+        wait_tone(tone, 3 * tone_cycle_bound);
+        for (int v = 0; v < vectors; v++)
+            send_vector(number, v, tone);
+        wait_outputs(2 * tone_cycle_bound, $sformatf("the outputs of tone %0d", tone));
+    endtask
+
+    task automatic test_link_reset();
+        automatic int headers;
+        automatic int sent;
+        automatic int restarts;
+        automatic int base;
+
+        watchdog_cycles = 16 * tone_cycle_bound;
+        configure(1, 1, 1, 1);
+
+        // engine reset while its credit is out and unused
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+        compute_reset(20);
+        expected_status = '0;
+
+        // peer reset while it holds the credit unused: the high credit counts as a rise when it leaves reset
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the compute reset")
+        u_upstream.in_reset = 1;
+        repeat (20) @(posedge clk);
+        u_upstream.in_reset = 0;
+        sent = u_upstream.blocks_sent;
+        expect_tone(7, 0, 1, 1, 1);
+        send_peer(7, 0);
+        send_channel(7, 0);
+        finish_tone(7, 0, 1);
+        if (u_upstream.blocks_sent != sent + 1 || u_upstream.restarts != 0)
+            fail($sformatf("one credit gave %0d blocks and %0d restarts", u_upstream.blocks_sent - sent,
+                           u_upstream.restarts));
+
+        // upstream peer reset after 200 of 512 words: the engine sees a header in mid-block
+        expect_tone(9, 1, 1, 1, 1);
+        send_channel(9, 1);
+        send_peer(9, 1);
+        wait_sender_words(201, "200 words of the peer block of tone 1");
+        u_upstream.in_reset = 1;
+        repeat (30) @(posedge clk);
+        u_upstream.in_reset = 0;
+        expected_status[3] = 1'b1;
+        finish_tone(9, 1, 1);
+        check_status(expected_status, "after the peer's reset in mid-block");
+
+        // engine reset after 200 words of a peer block: the peer starts it again
+        restarts = u_upstream.restarts;
+        send_channel(7, 2);
+        send_peer(7, 2);
+        wait_sender_words(201, "200 words of the peer block of tone 2");
+        compute_reset(20);
+        expected_status = '0;
+        expect_tone(7, 2, 1, 1, 1);
+        send_channel(7, 2);
+        finish_tone(7, 2, 1);
+        if (u_upstream.restarts != restarts + 1)
+            fail("the peer block cut by the engine's reset was not started again from its header");
+
+        // engine reset with a whole block held in P: the next local tone is older and dropped
+        sent = u_upstream.blocks_sent;
+        send_peer(9, 3);
+        `WAIT_CYCLES(u_upstream.blocks_sent == sent + 1, 2 * tone_cycle_bound, "the peer block of tone 3")
+        repeat (50) @(posedge clk);
+        compute_reset(20);
+        expected_status = '0;
+        send_channel(7, 3);
+        send_channel(7, 4);
+        send_peer(7, 4);
+        expect_tone(7, 4, 1, 1, 1);
+        expected_status[1] = 1'b1;
+
+        // downstream peer reset after 200 words of the residual of tone 4
+        headers = u_downstream.headers_seen;
+        `WAIT_CYCLES(u_downstream.words_in_block >= 200, 3 * tone_cycle_bound, "200 words of the residual of tone 4")
+        u_downstream.in_reset = 1;
+        repeat (30) @(posedge clk);
+        u_downstream.in_reset = 0;
+        finish_tone(7, 4, 1);
+        if (u_downstream.headers_seen != headers + 2)
+            fail($sformatf("the residual of tone 4 was sent with %0d headers around the downstream reset, expected 2",
+                           u_downstream.headers_seen - headers));
+        check_status(expected_status, "after the resets around tone 4");
+
+        // engine reset while it sends a residual downstream
+        expect_tone(9, 5, 1, 1, 0);
+        send_peer(9, 5);
+        send_channel(9, 5);
+        `WAIT_CYCLES(u_downstream.words_in_block >= 200, 3 * tone_cycle_bound, "200 words of the residual of tone 5")
+        compute_reset(20);
+        forget_expectations();
+        expected_status = '0;
+        repeat (100) @(posedge clk);
+        expect_tone(7, 6, 1, 1, 1);
+        send_peer(7, 6);
+        send_channel(7, 6);
+        finish_tone(7, 6, 1);
+
+        // Engine reset with tone 8 half loaded while the peer's block 8 waits for
+        // a credit. The host then sends the rest of tone 8, which is malformed,
+        // and the peer's block 8 meets tone 9 and is dropped as the older one.
+        check_status(expected_status, "before the reset in tone 8");
+        expect_tone(7, 7, 1, 1, 0);
+        send_peer(7, 7);
+        send_peer(9, 8);
+        send_peer(7, 9);
+        base = u_host_in.accepted;
+        send_channel(7, 7);
+        send_channel(9, 8);
+        `WAIT_CYCLES(u_host_in.accepted >= base + 513 + 257, 2 * tone_cycle_bound, "half of tone 8")
+        if (up_credit === 1'b1 || u_upstream.sending || u_upstream.pending_blocks() != 2)
+            fail("bench timing: the peer block of tone 8 was not waiting for a credit at the reset");
+        compute_reset(20);
+        forget_expectations();
+        expected_status = '0;
+        for (int i = 257; i <= BLOCK_WORDS; i++)
+            u_host_in.push(case_word(9, F_CHANNEL, i, 0, 8), i == BLOCK_WORDS, 1'b0);
+        expected_status[2] = 1'b1;
+        expected_status[1] = 1'b1;
+        expect_tone(7, 9, 1, 1, 1);
+        send_channel(7, 9);
+        finish_tone(7, 9, 1);
+        check_status(expected_status, "after tone 9");
+    endtask
+
+    // compute and ring resets alone, in mid-traffic
+
+    task automatic check_stream_held(input int cycles, input string why);
+        automatic int accepted = u_host_in.accepted;
+        repeat (cycles) begin
+            @(posedge clk);
+            if (s_axis_tready === 1'b1 && s_axis_tvalid === 1'b1) begin
+                fail($sformatf("s_axis took a word %s", why));
+                break;
+            end
+        end
+        if (u_host_in.accepted != accepted)
+            fail($sformatf("s_axis took %0d words %s", u_host_in.accepted - accepted, why));
+    endtask
+
+    task automatic test_resets();
+        automatic logic [31:0] value;
+        automatic logic [47:0] request [4];
+        automatic int id [4];
+        automatic logic [47:0] answer;
+        automatic bit lost;
+        automatic int base;
+
+        watchdog_cycles = 14 * tone_cycle_bound;
+
+        // CONFIG is 0 after the bench's ring reset, so nothing is taken,
+        // even with a header waiting from the first cycle after rst_n rises.
+        @(posedge clk);
+        #(clock_period * 0.3);
+        rst_n = 1'b0;
+        repeat (5) @(posedge clk);
+        send_channel(9, 0);
+        repeat (5) @(posedge clk);
+        #(clock_period * 0.4);
+        rst_n = 1'b1;
+        check_stream_held(300, "with the enable at 0");
+        expect_tone(9, 0, 0, 1, 1);
+        configure(1, 0, 1, 1);
+        finish_tone(9, 0, 1);
+        check_status(expected_status, "after tone 0");
+
+        // Compute reset with m_axis held off and a finished block on offer. Ring
+        // accesses go on during the reset and in the first ring cycle after it.
+        expect_tone(7, 1, 0, 1, 1);
+        send_channel(7, 1);
+        u_host_out.stall = 1;
+        `WAIT_CYCLES(m_axis_tvalid === 1'b1, 2 * tone_cycle_bound, "the finished rows of tone 1 on offer")
+        repeat (50) @(posedge clk);
+        #(clock_period * 0.3);
+        rst_n = 1'b0;
+        u_host_in.flush();
+        ring_idle(3);
+
+        request[0] = ring_request(HOP_ENGINE, 1'b0, REG_STATUS, 32'h0);
+        request[1] = ring_request(HOP_ENGINE, 1'b1, REG_STATUS, 32'h3F);
+        request[2] = ring_request(HOP_ENGINE, 1'b0, REG_CONFIG, 32'h0);
+        request[3] = ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, config_value);
+        for (int i = 0; i < 4; i++)
+            id[i] = ring_post(request[i]);
+        ring_wait(id[0], answer, lost);
+        check_answer(request[0], answer, RING_IN_RESET, 0, 0, "STATUS read in compute reset");
+        if (answer[9] !== 1'b1)
+            fail($sformatf("STATUS read in compute reset shows bit 9 low (%h)", answer[31:0]));
+        ring_wait(id[1], answer, lost);
+        check_answer(request[1], answer, RING_IN_RESET, 1, 32'h3F, "STATUS write in compute reset");
+        ring_wait(id[2], answer, lost);
+        check_answer(request[2], answer, RING_OK, 1, config_value, "CONFIG read in compute reset");
+        ring_wait(id[3], answer, lost);
+        check_answer(request[3], answer, RING_OK, 1, config_value, "CONFIG write in compute reset");
+        ring_idle(10);
+        read_checked(REG_ID, value);
+
+        // the next host block waits from before the release
+        forget_expectations();
+        expected_status = '0;
+        send_channel(8, 2);
+        expect_tone(8, 2, 0, 1, 1);
+
+        // A read and a write reach the engine's hop at the first ring edge after the release.
+        @(posedge ring_clk);
+        #1;
+        id[0] = ring_post(ring_request(HOP_ENGINE, 1'b0, REG_STATUS, 32'h0));
+        id[1] = ring_post(ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, config_value));
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #(ring_period * 0.5);
+        rst_n = 1'b1;
+        ring_wait(id[0], answer, lost);
+        if (answer[47] !== 1'b1 || answer[44] !== 1'b0 || (answer[46:45] !== RING_OK && answer[46:45] !== RING_IN_RESET))
+            fail($sformatf("STATUS read just after the compute reset answered %h", answer));
+        ring_wait(id[1], answer, lost);
+        check_answer(ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, config_value), answer, RING_OK, 1, config_value,
+                     "CONFIG write just after the compute reset");
+
+        // m_axis stays held and empty after the reset, and the cut block never comes back
+        repeat (200) @(posedge clk);
+        if (output_in_block)
+            fail("m_axis block still open after the reset");
+        u_host_out.stall = 0;
+        read_checked(REG_CONFIG, value);
+        if (value !== config_value)
+            fail($sformatf("CONFIG reads %h after a compute reset, expected %h", value, config_value));
+        finish_tone(8, 2, 1);
+        check_status(expected_status, "after the compute reset with m_axis held");
+
+        // Compute resets at payload words 1, 256 and 511 of a channel block. The
+        // host offers only the words up to the reset, so the count is exact.
+        for (int step = 0; step < 3; step++) begin
+            automatic int word = step == 0 ? 1 : (step == 1 ? 256 : 511);
+            automatic logic [15:0] tone = 16'(3 + step);
+            base = u_host_in.accepted;
+            push_channel_words(9, tone, 0, word + 2, -1, -1);
+            `WAIT_CYCLES(u_host_in.accepted >= base + 1 + word, 2 * tone_cycle_bound,
+                         $sformatf("payload word %0d of tone %0d", word, tone))
+            #(clock_period * 0.3);
+            rst_n = 1'b0;
+            u_host_in.flush();
+            repeat (10) @(posedge clk);
+            #(clock_period * 0.4);
+            rst_n = 1'b1;
+            expected_status = '0;
+            if (word == 256) begin
+                // the rest of the old block, with no header: discarded up to its tlast
+                push_channel_words(9, tone, word + 2, BLOCK_WORDS - word - 1, BLOCK_WORDS, -1);
+                expected_status[2] = 1'b1;
+            end
+            expect_tone(9, tone, 0, 1, 1);
+            send_channel(9, tone);
+            finish_tone(9, tone, 1);
+            check_status(expected_status, $sformatf("after the reset at word %0d", word));
+        end
+
+        // Ring reset alone while a tone is in the array. The tone is finished,
+        // then the cleared enable keeps the next one out until CONFIG is written.
+        configure(1, 0, 1, 0);
+        expect_tone(8, 20, 0, 1, 0);
+        send_channel(8, 20);
+        `WAIT_CYCLES(u_host_in.pending() == 0, tone_cycle_bound, "tone 20 taken")
+        repeat (500) @(posedge clk);
+        ring_loss_allowed = 1;
+        @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1'b0;
+        ring_idle(4);
+        for (int i = 0; i < 3; i++)
+            id[i] = ring_post(ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0));
+        for (int i = 0; i < 3; i++) begin
+            ring_wait(id[i], answer, lost);
+            if (!lost)
+                fail($sformatf("a request sent in ring reset came back as %h", answer));
+        end
+
+        // A request reaches the engine's hop at the first ring edge after the
+        // release. It may be lost, and if answered the answer must be right.
+        @(posedge ring_clk);
+        #1;
+        id[0] = ring_post(ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0));
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #(ring_period * 0.5);
+        ring_rst_n = 1'b1;
+        ring_wait(id[0], answer, lost);
+        if (!lost)
+            check_answer(ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0), answer, RING_OK, 1, id_expected,
+                         "ID read at the first ring edge after the ring reset");
+        ring_idle(4);
+        ring_loss_allowed = 0;
+
+        read_checked(REG_CONFIG, value);
+        if (value !== 32'h0)
+            fail($sformatf("CONFIG reads %h after a ring reset", value));
+        wait_tone(20, 2 * tone_cycle_bound);
+        wait_outputs(tone_cycle_bound, "the outputs of tone 20");
+        send_channel(7, 21);
+        ring_idle(12);
+        check_stream_held(1000, "after the ring reset cleared the enable");
+        expect_tone(7, 21, 0, 1, 1);
+        configure(1, 0, 1, 1);
+        finish_tone(7, 21, 1);
+        check_status(expected_status, "after the ring reset");
+    endtask
+
+    // register ring
+
+    task automatic test_ring();
+        automatic logic [47:0] request [20];
+        automatic int id [20];
+        automatic logic [47:0] answer [20];
+        automatic bit lost;
+        automatic logic [31:0] value;
+        automatic logic [1:0] status;
+        automatic int before_writes = u_hop_before.writes_performed;
+        automatic int after_writes = u_hop_after.writes_performed;
+        automatic logic [31:0] first_config = 32'h0000_0005;
+        automatic logic [31:0] second_config = 32'h0000_0001;
+
+        watchdog_cycles = 4 * tone_cycle_bound;
+
+        // one short tone, so the compute registers hold something
+        configure(1, 0, 1, 0);
+        expect_tone(7, 16'h1234, 0, 1, 0);
+        send_channel(7, 16'h1234);
+        wait_tone(16'h1234, 2 * tone_cycle_bound);
+        wait_outputs(tone_cycle_bound, "the outputs of tone 0x1234");
+        ring_idle(12);
+
+        // back-to-back packets at the ring's full rate, for this hop and the bench hops on either side
+        request[0]  = ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0);
+        request[1]  = ring_request(HOP_BEFORE, 1'b0, 8'h05, 32'h0);
+        request[2]  = ring_request(HOP_AFTER, 1'b1, 8'h07, 32'hC0FF_EE07);
+        request[3]  = ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, first_config);
+        request[4]  = ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, second_config);
+        request[5]  = ring_request(HOP_ENGINE, 1'b0, REG_CONFIG, 32'h0);
+        request[6]  = ring_request(HOP_BEFORE, 1'b1, REG_CONFIG, 32'h0000_0077);
+        request[7]  = ring_request(3, 1'b1, REG_CONFIG, 32'h0000_0066);
+        request[8]  = {1'b1, 2'b00, 1'b1, 4'd0, REG_CONFIG, 32'h0000_0055};
+        request[9]  = ring_request(HOP_ENGINE, 1'b0, REG_TONES_DONE, 32'h0);
+        request[10] = ring_request(HOP_ENGINE, 1'b0, REG_LAST_TONE, 32'h0);
+        request[11] = ring_request(HOP_ENGINE, 1'b0, 8'h40, 32'h0);
+        request[12] = ring_request(HOP_ENGINE, 1'b1, REG_ID, 32'h1111_2222);
+        request[13] = ring_request(HOP_ENGINE, 1'b1, REG_STATUS, 32'h3F);
+        request[14] = ring_request(HOP_ENGINE, 1'b1, REG_STATUS, 32'h3F);
+        request[15] = ring_request(HOP_AFTER, 1'b0, 8'h07, 32'h0);
+        request[16] = ring_request(HOP_ENGINE, 1'b0, REG_CONFIG, 32'h0);
+        request[17] = ring_request(HOP_ENGINE, 1'b1, REG_LOCAL_CYCLES, 32'h0);
+        request[18] = ring_request(HOP_ENGINE, 1'b0, 8'hFF, 32'h0);
+        request[19] = ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0);
+
+        @(posedge ring_clk);
+        #1;
+        for (int i = 0; i < 20; i++)
+            id[i] = ring_post(request[i]);
+        for (int i = 0; i < 20; i++)
+            ring_wait(id[i], answer[i], lost);
+
+        check_answer(request[0], answer[0], RING_OK, 1, id_expected, "ID read");
+        check_answer(request[1], answer[1], RING_OK, 1, 32'hA500_0005, "read answered by the hop before");
+        check_answer(request[2], answer[2], RING_OK, 1, 32'hC0FF_EE07, "write answered by the hop after");
+        check_answer(request[3], answer[3], RING_OK, 1, first_config, "first of two CONFIG writes");
+        check_answer(request[4], answer[4], RING_OK, 1, second_config, "second of two CONFIG writes");
+        check_answer(request[5], answer[5], RING_OK, 1, second_config, "CONFIG read after two writes");
+        check_answer(request[6], answer[6], RING_OK, 1, 32'h0000_0077, "CONFIG write answered by the hop before");
+        if (answer[7] !== {1'b0, 2'b00, 1'b1, 4'd0, REG_CONFIG, 32'h0000_0066})
+            fail($sformatf("request past the last hop came back as %h", answer[7]));
+        if (answer[8] !== request[8])
+            fail($sformatf("a response was changed on its way round: %h came back as %h", request[8], answer[8]));
+        check_answer(request[9], answer[9], RING_OK, 1, 32'd1, "TONES_DONE read");
+        check_answer(request[10], answer[10], RING_OK, 1, 32'h1234, "LAST_TONE read");
+        check_answer(request[11], answer[11], RING_BAD, 1, 32'h0, "read of an address outside the map");
+        check_answer(request[12], answer[12], RING_BAD, 1, 32'h1111_2222, "write to ID");
+        check_answer(request[13], answer[13], RING_OK, 1, 32'h3F, "STATUS write");
+        check_answer(request[14], answer[14], RING_BUSY, 1, 32'h3F, "second STATUS write while the first crosses");
+        check_answer(request[15], answer[15], RING_OK, 1, 32'hC0FF_EE07, "read back from the hop after");
+        check_answer(request[16], answer[16], RING_OK, 1, second_config, "CONFIG read after the other hops' writes");
+        check_answer(request[17], answer[17], RING_BAD, 1, 32'h0, "write to LOCAL_CYCLES");
+        check_answer(request[18], answer[18], RING_BAD, 1, 32'h0, "read of address 0xFF");
+        check_answer(request[19], answer[19], RING_OK, 1, id_expected, "second ID read");
+
+        // each write performed by exactly one hop
+        if (u_hop_before.writes_performed != before_writes + 1 || u_hop_before.registers[REG_CONFIG] !== 32'h77)
+            fail($sformatf("the hop before performed %0d writes", u_hop_before.writes_performed - before_writes));
+        if (u_hop_after.writes_performed != after_writes + 1 || u_hop_after.registers[7] !== 32'hC0FF_EE07 ||
+            u_hop_after.registers[REG_CONFIG] !== 32'hA500_0001)
+            fail($sformatf("the hop after performed %0d writes, its registers 1 and 7 hold %h and %h",
+                           u_hop_after.writes_performed - after_writes, u_hop_after.registers[REG_CONFIG],
+                           u_hop_after.registers[7]));
+        config_value = second_config;
+        read_checked(REG_CONFIG, value);
+        if (value !== second_config)
+            fail($sformatf("CONFIG reads %h at the end, expected %h", value, second_config));
+
+        // a later STATUS write, once the first has crossed, is performed
+        ring_idle(12);
+        register_write(REG_STATUS, 32'h3F, status);
+        if (status !== RING_OK)
+            fail($sformatf("STATUS write 12 ring cycles after the last answered with status %0d", status));
+        ring_idle(12);
+        check_idle_status("at the end of the ring test");
+    endtask
+
+    // finished-row store and host vectors
+
+    task automatic test_store();
+        automatic int base;
+        automatic int blocks;
+
+        watchdog_cycles = 12 * tone_cycle_bound;
+
+        // a host vector before any tone is dropped with an error result
+        configure(1, 0, 0, 1);
+        expect_error_result(0);
+        send_vector(7, 0, 0);
+        wait_outputs(tone_cycle_bound, "the error result of a vector sent first");
+        check_status(expected_status, "after a vector sent first");
+
+        // Tone 10's vector arrives while tone 11 merges, and is solved. A second
+        // vector for tone 10 is one too many and dropped.
+        configure(1, 1, 0, 1);
+        expect_tone(7, 10, 1, 0, 1);
+        expect_tone(0, 11, 1, 0, 1);
+        send_peer(7, 10);
+        send_peer(0, 11);
+        send_channel(7, 10);
+        send_channel(0, 11);
+        wait_tone(10, 2 * tone_cycle_bound);
+        repeat (local_floor_cycles() + 2000) @(posedge clk);
+        if (finished_count(11) != 0)
+            fail("bench timing: tone 11 finished before tone 10's vector was sent during its merge");
+        send_vector(7, 0, 10);
+        `WAIT_CYCLES(results_blocks >= 1, tone_cycle_bound, "the result of tone 10")
+        expect_error_result(10);
+        send_vector(7, 1, 10);
+        finish_tone(0, 11, 1);
+        check_status(expected_status, "after the vectors of tone 10");
+
+        // m_axis held off for 16,000 cycles across the end of a merge
+        expect_tone(7, 12, 1, 0, 1);
+        expect_tone(9, 13, 1, 0, 1);
+        send_peer(7, 12);
+        send_peer(9, 13);
+        send_channel(7, 12);
+        send_channel(9, 13);
+        wait_tone(12, 2 * tone_cycle_bound);
+        u_host_out.stall = 1;
+        send_vector(7, 0, 12);
+        repeat (16000) @(posedge clk);
+        u_host_out.stall = 0;
+        finish_tone(9, 13, 1);
+
+        // two vectors of one tone with m_axis held: the store takes one at a time
+        configure(1, 1, 0, 2);
+        expect_tone(7, 14, 1, 0, 2);
+        send_peer(7, 14);
+        send_channel(7, 14);
+        wait_tone(14, 2 * tone_cycle_bound);
+        u_host_out.stall = 1;
+        send_vector(7, 0, 14);
+        send_vector(7, 1, 14);
+        repeat (3000) @(posedge clk);
+        u_host_out.stall = 0;
+        wait_outputs(tone_cycle_bound, "the two results of tone 14");
+        check_status(expected_status, "after the held outputs");
+
+        // Rows of tone n + 3 ahead of tone n's vector break the host's rule, and
+        // s_axis stalls for good. The store must keep tone 20 meanwhile.
+        configure(1, 0, 0, 1);
+        expect_tone(7, 20, 0, 0, 0);
+        send_channel(7, 20);
+        send_channel(9, 21);
+        send_channel(7, 22);
+        send_channel(9, 23);
+        send_vector(7, 0, 20);
+        wait_tone(20, 2 * tone_cycle_bound);
+        wait_expected(tone_cycle_bound, "the finished rows of tone 20");
+        repeat (8000) @(posedge clk);
+        base = u_host_in.accepted;
+        blocks = output_blocks;
+        repeat (12000) @(posedge clk);
+        if (u_host_in.pending() == 0 || u_host_in.accepted != base)
+            fail($sformatf("s_axis moved on with rows of tone 23 ahead of tone 20's vector (%0d words)",
+                           u_host_in.accepted - base));
+        if (output_blocks != blocks)
+            fail("a block left on m_axis while tone 20 waited for its vector");
+
+        // a reset is the way out
+        compute_reset(20);
+        forget_expectations();
+        expected_status = '0;
+        expect_tone(9, 24, 0, 0, 1);
+        send_channel(9, 24);
+        finish_tone(9, 24, 1);
+        check_status(expected_status, "after the reset that ended the stall");
+    endtask
+
+    // arithmetic: directed cases, bit-exact
+
+    task automatic test_arith();
+        automatic int merge_cases [5] = '{6, 9, 10, 11, 13};
+
+        watchdog_cycles = 20 * tone_cycle_bound;
+
+        configure(1, 0, 1, 2);
+        for (int k = 6; k < case_count; k++) begin
+            plan_clear();
+            plan_add(k, k);
+            run_plan(0, 1, 0, 2);
+            check_status(expected_status, $sformatf("after case %0d with the merge off", k));
+        end
+
+        // the same cases back to back, so that each tone's rows load while the one before is in the array
+        plan_clear();
+        for (int k = 6; k < case_count; k++)
+            plan_add(k, 20 + k);
+        run_plan(0, 1, 0, 2);
+        check_status(expected_status, "after the directed cases back to back");
+
+        configure(1, 1, 1, 2);
+        foreach (merge_cases[i]) begin
+            plan_clear();
+            plan_add(merge_cases[i], 100 + merge_cases[i]);
+            run_plan(1, 1, 1, 2);
+            check_status(expected_status, $sformatf("after case %0d with the merge on", merge_cases[i]));
+        end
+    endtask
+
+    // random back-pressure on m_axis and the downstream link, gaps on the inputs
+
+    bit stall_process = 0;
+
+    task automatic test_backpressure();
+        automatic logic [31:0] random_state = seed_state(seed, 7);
+
+        watchdog_cycles = 10 * tone_cycle_bound;
+        random_state = advance(random_state);
+        u_host_out.ready_percent = 30 + random_state % 50;
+        random_state = advance(random_state);
+        u_downstream.ready_percent = 30 + random_state % 50;
+        random_state = advance(random_state);
+        u_downstream.hold_cycles = 1 + random_state % 300;
+        random_state = advance(random_state);
+        u_host_in.gap_percent = random_state % 40;
+        random_state = advance(random_state);
+        u_upstream.gap_percent = random_state % 40;
+        $display("backpressure: m_axis ready %0d%%, dn ready %0d%%, dn hold %0d, s_axis gaps %0d%%, up gaps %0d%%",
+                 u_host_out.ready_percent, u_downstream.ready_percent, u_downstream.hold_cycles,
+                 u_host_in.gap_percent, u_upstream.gap_percent);
+
+        // long stalls of m_axis on top of the random ready
+        fork
+            begin
+                stall_process = 1;
+                while (stall_process) begin
+                    random_state = advance(random_state);
+                    repeat (500 + random_state % 4000) @(posedge clk);
+                    u_host_out.stall = 1;
+                    random_state = advance(random_state);
+                    repeat (random_state % 3000) @(posedge clk);
+                    u_host_out.stall = 0;
+                end
+            end
+        join_none
+
+        configure(1, 1, 1, 2);
+        plan_clear();
+        for (int k = 0; k < 4; k++)
+            plan_add((k + seed) % 6, 16'(200 + k));
+        run_plan(1, 1, 1, 2);
+        stall_process = 0;
+        u_host_out.stall = 0;
+        check_status(expected_status, "after the back-pressured tones");
+    endtask
+
+    // malformed blocks on s_axis and on the upstream link
+
+    task automatic push_channel_words(input int number, input logic [15:0] tone, input int first, input int count,
+                                      input int last_at, input int user_at);
+        for (int i = first; i < first + count; i++) begin
+            automatic int index = i <= BLOCK_WORDS ? i : BLOCK_WORDS;
+            u_host_in.push(case_word(number, F_CHANNEL, index, i == 0, tone), i == last_at, i == user_at);
+        end
+    endtask
+
+    task automatic push_peer_words(input int number, input logic [15:0] tone, input int count, input int last_at,
+                                   input logic [7:0] kind);
+        for (int i = 0; i < count; i++) begin
+            automatic int index = i <= BLOCK_WORDS ? i : BLOCK_WORDS;
+            automatic logic [63:0] word = case_word(number, F_PEER, index, i == 0, tone);
+            if (i == 0)
+                word[31:24] = kind;
+            u_upstream.push(word, i == last_at);
+        end
+    endtask
+
+    task automatic good_tone(input int number, input logic [15:0] tone);
+        expect_tone(number, tone, 1, 1, 1);
+        send_channel(number, tone);
+        finish_tone(number, tone, 1);
+    endtask
+
+    task automatic test_malformed();
+        watchdog_cycles = 16 * tone_cycle_bound;
+        configure(1, 1, 1, 1);
+
+        // first word not a header
+        push_channel_words(9, 0, 1, BLOCK_WORDS, BLOCK_WORDS, -1);
+        expected_status[2] = 1'b1;
+        send_peer(7, 1);
+        good_tone(7, 1);
+
+        // kind and tuser disagree
+        for (int i = 0; i <= BLOCK_WORDS; i++)
+            u_host_in.push(case_word(9, F_CHANNEL, i, i == 0, 2), i == BLOCK_WORDS, 1'b1);
+        // a header with tlast
+        u_host_in.push(header(KIND_CHANNEL, 2), 1'b1, 1'b0);
+        send_peer(9, 2);
+        good_tone(9, 2);
+        check_status(expected_status, "after blocks with bad headers");
+
+        // tlast early at payload word 200: tone 3 is lost and its peer block dropped as older
+        push_channel_words(7, 3, 0, 201, 200, -1);
+        send_peer(7, 3);
+        send_peer(9, 4);
+        expected_status[2] = 1'b1;
+        expected_status[1] = 1'b1;
+        good_tone(9, 4);
+
+        // no tlast on the last payload word, eight words late
+        push_channel_words(7, 5, 0, BLOCK_WORDS + 9, BLOCK_WORDS + 8, -1);
+        send_peer(7, 5);
+        send_peer(7, 6);
+        good_tone(7, 6);
+        check_status(expected_status, "after channel blocks of the wrong length");
+
+        // tuser on one payload word is not read
+        send_peer(9, 7);
+        expect_tone(9, 7, 1, 1, 1);
+        push_channel_words(9, 7, 0, BLOCK_WORDS + 1, BLOCK_WORDS, 100);
+        wait_tone(7, 3 * tone_cycle_bound);
+
+        // a host vector with an early tlast gets no result, then a good one is solved
+        for (int i = 0; i <= 16; i++)
+            u_host_in.push(case_word(9, F_VECTORS, i, i == 0, 7), i == 16, 1'b1);
+        expected_status[2] = 1'b1;
+        send_vector(9, 0, 7);
+        wait_outputs(2 * tone_cycle_bound, "the outputs of tone 7");
+        check_status(expected_status, "after tuser on a row and a short vector");
+
+        // Link blocks: the bad block is discarded with the credit left high, so
+        // the peer's next block follows it under the same credit. The local tone
+        // that waited for the bad block then meets a newer one and is dropped.
+        send_channel(7, 8);
+        push_peer_words(7, 8, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_CHANNEL);
+        push_peer_words(9, 9, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
+        u_upstream.end_block();
+        expected_status[3] = 1'b1;
+        expected_status[1] = 1'b1;
+        good_tone(9, 9);
+
+        // last early at payload word 300
+        send_channel(7, 10);
+        push_peer_words(9, 10, 301, 300, KIND_LINK);
+        push_peer_words(7, 11, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
+        u_upstream.end_block();
+        good_tone(7, 11);
+
+        // no last on the 512th payload word, four words late
+        send_channel(7, 12);
+        push_peer_words(7, 12, BLOCK_WORDS + 5, BLOCK_WORDS + 4, KIND_LINK);
+        push_peer_words(9, 13, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
+        u_upstream.end_block();
+        good_tone(9, 13);
+
+        // a header word with last
+        send_channel(7, 14);
+        push_peer_words(9, 14, 1, 0, KIND_LINK);
+        push_peer_words(7, 15, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
+        u_upstream.end_block();
+        good_tone(7, 15);
+        check_status(expected_status, "after the malformed link blocks");
+    endtask
