@@ -40,7 +40,9 @@ PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan place report image check-floorplan check-floorplan-bad early ci-flow clean FORCE
+.DEFAULT_GOAL := all
+
+.PHONY: picture all synth floorplan scan place report image check-floorplan check-floorplan-bad early ci-flow clean FORCE
 
 all: place image check-floorplan
 
@@ -113,6 +115,11 @@ $(BUILD)/3_place.png: $(BUILD)/stamps/place flow/image.tcl | $(BUILD)/3_place.od
 	IMAGE_DEF=$(BUILD)/3_place.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
+# Small picture of any saved stage for a run record, e.g. make picture STAGE=3_place
+picture:
+	IMAGE_DEF=$(BUILD)/$(STAGE).def IMAGE_FILE=$(BUILD)/$(STAGE).jpg IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/image.tcl > $(BUILD)/logs/picture.log 2>&1
+
 # Floorplan, scan and settings check, on the placed block and on a copy broken on purpose
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
@@ -129,3 +136,11 @@ early: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Own checks that sign-off does not make
+include scripts/checks.mk
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

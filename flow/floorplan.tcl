@@ -16,11 +16,13 @@ set_layers
 
 # Banks
 # Each bank keeps its long side upright and faces its pins to the array or to the channel of its side.
+# Without -exact the bank is snapped so that its M4 pins sit on the routing tracks, because the router
+# finds no access to pins between tracks.
 dict for {name place} $banks {
     lassign $place x y orient
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { fail_stage "bank $name is not in the netlist" }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 check_macros

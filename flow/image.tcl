@@ -13,4 +13,8 @@ foreach name {VDD VSS} {
         odb::dbSWire_destroy $wire
     }
 }
-save_image -width 1200 $::env(IMAGE_FILE)
+set width 1200
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_FILE)
