@@ -137,6 +137,9 @@ early: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD)
 
+# Clock tree, routing, GDS, ECO and hand-off views
+include flow/route.mk
+
 # Own checks that sign-off does not make
 include scripts/checks.mk
 

@@ -1,0 +1,88 @@
+# Global routing, then repair on the routed estimates
+
+source flow/load.tcl
+source flow/checks.tcl
+
+# Fast corner
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty $library
+}
+
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+source flow/design.tcl
+
+# Modes and corners
+# Sign-off times the functional and shift modes apart, each at the slow and fast corners, so the repairs see the
+# same four scenes. Shift adds the chains' hold and the removal checks at the reset synchronizers.
+set libraries [lmap library [get_libs *] { get_name $library }]
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty [lsearch -all -inline -not $libraries *_FF_*]
+    define_scene ${mode}_fast -mode $mode -liberty [lsearch -all -inline -not $libraries *_SS_*]
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+check_constraints
+
+# Layer capacity
+# The lower layers give room for pin access beside the cells, and M4 also carries the bank pins.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# Global route
+# Any overflow stops the stage, so detailed routing only ever starts from a clean global route.
+file mkdir $::env(RESULTS)/reports
+global_route -congestion_report_file $::env(RESULTS)/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+puts "\n== global route before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Repairs move and add cells, so the touched nets are routed again at the end of the session. Hold is repaired
+# here only where it fails. The repair pads every end it takes on to about 6 ps whatever margin it is given, and
+# run on a layout that met hold by 2 ps it added 800 cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc worst_slack_of {kind} {
+    with_output_to_variable report { report_worst_slack -$kind }
+    regexp {(-?[0-9.]+)\s*$} [string trim $report] -> slack
+    return $slack
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+if {[worst_slack_of min] < 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold
+    set_dont_use $hold_cells
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Checks
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+# Reports
+puts "\n== global route after repair"
+report_clock_latency
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout}
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS)/5_1_grt.odb

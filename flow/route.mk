@@ -1,0 +1,118 @@
+# Clock tree, routing, fill, GDS, ECO and hand-off views
+
+include tools/route_tools.mk
+
+# The fast corner's libraries, for hold. The banks keep their typical-only view at both corners.
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIBS))
+export FAST_LIB_FILES
+
+# The stages after the tree time the shift mode beside the functional one.
+SHIFT_SDC ?= constraints/shift.sdc
+export SHIFT_SDC
+ROUTE_COMMON := $(FLOW_COMMON) $(SHIFT_SDC)
+
+CTS_INPUTS := $(ROUTE_COMMON) flow/cts.tcl tools/route_tools.mk
+
+.PHONY: cts grt route final gds eco handoff
+
+$(BUILD)/stamps/cts: $(BUILD)/stamps/place FORCE
+	$(call stamp,$(CTS_INPUTS) $(BUILD)/stamps/place,$(FAST_LIB_FILES) $(CTS_TOOL_OPTIONS))
+
+# Clock tree
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts | $(BUILD)/3_place.odb
+	$(call layout,cts,CTS_TOOL_OPTIONS="$(CTS_TOOL_OPTIONS)")
+
+# Global route
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/stamps/grt: $(BUILD)/stamps/cts FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/grt.tcl $(BUILD)/stamps/cts,)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt | $(BUILD)/4_cts.odb
+	$(call layout,grt,)
+
+# Detailed route
+# Detailed routing keeps its own thread count, whatever THREADS says, so that a route can be repeated on
+# another machine.
+ROUTE_THREADS := 4
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/drt.tcl $(BUILD)/stamps/grt,$(ROUTE_THREADS))
+
+$(BUILD)/5_2_route.odb: override THREADS := $(ROUTE_THREADS)
+$(BUILD)/5_2_route.odb: $(BUILD)/stamps/route | $(BUILD)/5_1_grt.odb
+	$(call layout,drt,)
+
+# Fillers and the final database
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/stamps/fill: $(BUILD)/stamps/route FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/fill.tcl $(BUILD)/stamps/route,)
+
+$(BUILD)/stamps/final: $(BUILD)/stamps/fill FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/final.tcl $(BUILD)/stamps/fill,)
+
+$(BUILD)/6_1_fill.odb: $(BUILD)/stamps/fill | $(BUILD)/5_2_route.odb
+	$(call layout,fill,)
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final | $(BUILD)/6_1_fill.odb
+	$(call layout,final,)
+
+# GDS, from the final DEF or an ECO's, with the kit's cell layouts. The banks have no layout in the kit, so
+# they stay empty cells and sign-off takes them as black boxes.
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram_256x64
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
+	/usr/bin/time -v $(PYTHON) flow/gds.py --def $(BUILD)/$*.def --tech $(GDS_TECH) $(addprefix --lef ,$(LEF_FILES)) \
+		$(addprefix --gds ,$(GDS_FILES)) --allow-empty '$(GDS_EMPTY)' --top $(DESIGN) --out $@ \
+		> $(BUILD)/logs/gds_$*.log 2>&1 || { cat $(BUILD)/logs/gds_$*.log; exit 1; }
+
+# Timing ECO on the final database
+# It reads sign-off's extraction where sign-off last read this final DEF. Its own GDS is made by 'make
+# $(BUILD)/7_eco.gds'.
+ECO_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/stamps/eco: $(BUILD)/stamps/final FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl $(BUILD)/stamps/final,$(ECO_SIGNOFF_DIR))
+
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/eco | $(BUILD)/6_final.odb
+	$(call layout,eco,ECO_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR))
+
+# Hand-off views: abstract, netlist, parasitics and constraints, and a timing model for each corner, each corner
+# in a session of its own. They come from the final database, or from the ECO's with HANDOFF_FROM=eco.
+HANDOFF_FROM ?= final
+HANDOFF_STAGE := $(if $(filter eco,$(HANDOFF_FROM)),7_eco,6_final)
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc
+
+handoff: $(addprefix $(HANDOFF_DIR)/,qrd.lef qrd_SS.lib qrd_FF.lib)
+
+$(BUILD)/stamps/handoff: $(BUILD)/stamps/$(HANDOFF_FROM) FORCE
+	$(call stamp,flow/settings.tcl flow/handoff.tcl $(FUNC_SDC) $(BUILD)/stamps/$(HANDOFF_FROM),$(HANDOFF_STAGE))
+
+$(HANDOFF_DIR)/func.sdc: $(BUILD)/stamps/handoff | $(BUILD)/$(HANDOFF_STAGE).odb
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+# The three sessions share one script, so each log is renamed after its run.
+$(HANDOFF_DIR)/qrd.lef: $(HANDOFF_DIR)/func.sdc
+	$(call layout,handoff,$(HANDOFF_ENV) HANDOFF_VIEW=abstract HANDOFF_LIBS="$(LIB_FILES)")
+	mv $(BUILD)/logs/handoff.log $(BUILD)/logs/handoff_abstract.log
+
+$(HANDOFF_DIR)/qrd_SS.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/qrd.lef
+	$(call layout,handoff,$(HANDOFF_ENV) HANDOFF_VIEW=SS HANDOFF_LIBS="$(LIB_FILES)")
+	mv $(BUILD)/logs/handoff.log $(BUILD)/logs/handoff_SS.log
+
+$(HANDOFF_DIR)/qrd_FF.lib: $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/qrd.lef | $(HANDOFF_DIR)/qrd_SS.lib
+	$(call layout,handoff,$(HANDOFF_ENV) HANDOFF_VIEW=FF HANDOFF_LIBS="$(FAST_LIB_FILES) $(MACRO_LIBS)")
+	mv $(BUILD)/logs/handoff.log $(BUILD)/logs/handoff_FF.log
