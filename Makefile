@@ -147,3 +147,16 @@ include scripts/checks.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Whole sign-off from a clean checkout: layout to GDS with its ECO, the sign-off command, the project's own
+# checks and the hand-off views. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) $(BUILD)/7_eco.gds
+	status=0; \
+	signoff run signoff/qrd.toml || status=1; \
+	for check in check-clocks check-vt scan-sim xsim bank-table check-floorplan; do \
+		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) handoff || status=1; \
+	exit $$status

@@ -90,7 +90,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco | $(BUILD)/6_final.odb
 
 # Hand-off views: abstract, netlist, parasitics and constraints, and a timing model for each corner, each corner
 # in a session of its own. They come from the final database, or from the ECO's with HANDOFF_FROM=eco.
-HANDOFF_FROM ?= final
+HANDOFF_FROM ?= eco
 HANDOFF_STAGE := $(if $(filter eco,$(HANDOFF_FROM)),7_eco,6_final)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/func.sdc

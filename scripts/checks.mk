@@ -3,8 +3,8 @@
 include tools/xsim.mk
 
 CHECKS ?= build/checks
-LAYOUT_DEF ?= $(BUILD)/6_final.def
-FINAL_NETLIST ?= $(BUILD)/6_final.v
+LAYOUT_DEF ?= $(BUILD)/7_eco.def
+FINAL_NETLIST ?= $(BUILD)/7_eco.v
 SCAN_CHAIN_REPORT ?= $(BUILD)/scan_chains.txt
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 BANK_TABLE ?= $(BUILD)/bank_paths.rst

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/qrd/synth/qrd.v"
-def = "build/qrd/6_final.def"
-gds = "build/qrd/6_final.gds"
+def = "build/qrd/7_eco.def"
+gds = "build/qrd/7_eco.gds"
 
 # Modes
 [[mode]]
