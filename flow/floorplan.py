@@ -138,6 +138,14 @@ def main():
     # Even row count keeps the power rails in step at the core's top edge
     core_width = snap(math.sqrt(core_area / aspect), 2 * site * 10)
     core_height = snap(core_width * aspect, 2 * row)
+
+    # Outline frozen with the RTL: the derivation above is kept only for the report
+    if "frozen_core_width" in settings:
+        derived = (core_width, core_height)
+        core_width = settings["frozen_core_width"]
+        core_height = settings["frozen_core_height"]
+        print(f"floorplan: frozen core {core_width} x {core_height} um, this netlist alone would give "
+              f"{derived[0]} x {derived[1]} um")
     margin = settings["core_margin"]
     die_width = round(core_width + 2 * margin, 4)
     die_height = round(core_height + 2 * margin, 4)

@@ -216,7 +216,10 @@ foreach chain $chains scan_in $scan_ins scan_out $scan_outs {
         }
         if {!$used} { odb::dbInst_destroy $tie }
     }
-    set buffer [odb::dbInst_create $block $output_master scan_out_buffer_[$scan_out getName]]
+    # The name leaves out the bus brackets, because the parasitics of pins on an instance named like a
+    # bus bit were not annotated.
+    set buffer_name scan_out_buffer_[string map {[ _ ] {}} [$scan_out getName]]
+    set buffer [odb::dbInst_create $block $output_master $buffer_name]
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[centre [lindex $chain end]]

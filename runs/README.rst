@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is setup
+and hold slack at the slow and fast corners, in ps, with 5% derates and the
+locked uncertainty. Figures marked (est.) come from the flow's own placement
+or routing estimates, (so) from the sign-off command. Every figure that rests
+on the SRAM's typical-only view is an estimate. Area is standard cells and
+banks, in um2. Wall time and peak memory are for the stage named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - wall, memory
+     - record
+   * - R1
+     - first full RTL
+     - placement
+     - +66.7 (est.)
+     - 0
+     -
+     -
+     -
+     - 74,228 synth, 79,630 placed
+     - 19,636
+     - synth 48 s 1.4 GB, place 37 s 1.3 GB
+     - ``r01_first_placement.rst``
+   * - R6
+     - after scan fixes
+     - placement
+     - +37.7 (est.)
+     - 0
+     -
+     -
+     -
+     - 73,922 synth, 79,529 placed
+     - 19,415
+     - synth 70 s 1.4 GB, place 28 s 1.0 GB
+     - ``r06_scan_and_equivalence.rst``
+   * - R9
+     - bank register regions
+     - placement
+     - +43.7 (est.)
+     - 0
+     -
+     -
+     -
+     - 74,025 synth, 80,119 placed
+     - 19,420
+     - synth 72 s 1.4 GB, place 72 s 1.0 GB
+     - ``r09_bank_regions.rst``
