@@ -7,6 +7,10 @@ module qrd_tb;
     // engine ports
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
+
+    // Port checks wait for the first reset, because a netlist starts from a random state.
+    bit          reset_applied = 0;
+    wire         checks_held = !rst_n || !reset_applied;
     logic [63:0] s_axis_tdata;
     logic        s_axis_tvalid;
     logic        s_axis_tready;
@@ -27,7 +31,7 @@ module qrd_tb;
     logic        dn_ready;
     logic        dn_last;
     logic        dn_credit;
-    logic        ring_clk = 1'b0;
+    logic        ring_clk_port = 1'b0;
     logic        ring_rst_n = 1'b1;
     logic        ring_in_valid;
     logic [47:0] ring_in_data;
@@ -39,9 +43,9 @@ module qrd_tb;
     logic [15:0] scan_out;
 
 `ifdef BENCH_ROTATION_CELLS
-    qrd #(.ROTATION_CELLS(`BENCH_ROTATION_CELLS)) dut (.*);
+    qrd #(.ROTATION_CELLS(`BENCH_ROTATION_CELLS)) dut (.ring_clk(ring_clk_port), .*);
 `else
-    qrd dut (.*);
+    qrd dut (.ring_clk(ring_clk_port), .*);
 `endif
 
     // rotation cells as the engine reports them in ID
@@ -51,18 +55,26 @@ module qrd_tb;
     // clocks
     real clock_period = 1.0;
     real ring_period = 9.998;
+    bit  clk_running = 1;
+    bit  ring_clk_running = 1;
+    bit  ring_on_clk = 0;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", clock_period))
             clock_period = 1.0;
-        forever #(clock_period / 2.0) clk = ~clk;
+        forever #(clock_period / 2.0) clk = clk_running ? ~clk : 1'b0;
     end
 
     // The ring clock runs 0.02% fast, so its edges walk across every phase of clk.
     initial begin
         #3.3;
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever #(ring_period / 2.0) ring_clk_port = ring_clk_running ? ~ring_clk_port : 1'b0;
     end
+
+    // The bench's side of the ring runs on clk while scan_mode puts the ring domain there.
+    logic ring_clk;
+
+    assign ring_clk = ring_on_clk ? clk : ring_clk_port;
 
     longint cycle = 0;
     longint ring_cycle = 0;
@@ -85,7 +97,7 @@ module qrd_tb;
 
     axis_sink u_host_out (
         .clk          (clk),
-        .reset_active (!rst_n),
+        .reset_active (checks_held),
         .tdata        (m_axis_tdata),
         .tvalid       (m_axis_tvalid),
         .tready       (m_axis_tready),
@@ -104,7 +116,7 @@ module qrd_tb;
 
     link_receiver u_downstream (
         .clk          (clk),
-        .sender_reset (!rst_n),
+        .sender_reset (checks_held),
         .data         (dn_data),
         .valid        (dn_valid),
         .ready        (dn_ready),
@@ -388,6 +400,8 @@ module qrd_tb;
     int     finished_headers [int];
     longint finished_header_cycle [int];
     int     results_blocks = 0;
+    longint results_last_cycle = 0;
+    longint input_last_cycle = 0;
 
     function automatic int finished_count(input logic [15:0] tone);
         return finished_headers.exists(int'(tone)) ? finished_headers[int'(tone)] : 0;
@@ -454,13 +468,19 @@ module qrd_tb;
         if (last) begin
             output_in_block = 0;
             output_blocks++;
-            if (output_known && output_block.user)
+            if (output_known && output_block.user) begin
                 results_blocks++;
+                results_last_cycle = cycle;
+            end
         end
     endfunction
 
+    always @(posedge clk)
+        if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tlast === 1'b1)
+            input_last_cycle = cycle;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (checks_held) begin
             // a reset cuts the block in progress, and nothing of it is sent again
             output_in_block = 0;
         end else if (m_axis_tvalid && m_axis_tready) begin
@@ -516,7 +536,10 @@ module qrd_tb;
     bit quiet_checks = 1;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_applied) begin
+            reset_edges = 0;
+            release_edges = 0;
+        end else if (!rst_n) begin
             reset_edges++;
             release_edges = 0;
         end else begin
@@ -538,7 +561,7 @@ module qrd_tb;
             credit_high_cycles = credit_high_cycles < 1000 ? credit_high_cycles + 1 : 1000;
         else
             credit_high_cycles = 0;
-        if (rst_n && up_credit === 1'b1 && up_ready === 1'b1 && credit_high_cycles <= 3 && credit_rose_from_low)
+        if (!checks_held && up_credit === 1'b1 && up_ready === 1'b1 && credit_high_cycles <= 3 && credit_rose_from_low)
             fail($sformatf("up_ready high %0d cycles after up_credit rose", credit_high_cycles - 1));
     end
 
@@ -775,6 +798,7 @@ module qrd_tb;
     task automatic start_bench();
         #1;
         rst_n = 1'b0;
+        reset_applied = 1;
         ring_rst_n = 1'b0;
         hops_reset_n = 1'b0;
         repeat (3) @(posedge ring_clk);
@@ -809,6 +833,26 @@ module qrd_tb;
         `WAIT_CYCLES(finished_count(tone) >= target, limit, $sformatf("the finished rows of tone %0d", tone))
     endtask
 
+    // One host vector with nothing else in flight. The tone's finished rows and
+    // forwarded block have left, and m_axis is always ready. The figure runs
+    // from the vector's last word on s_axis to the last word of its results.
+    longint solve_cycles = 0;
+
+    task automatic solve_alone(input int number, input logic [15:0] tone, input int vectors);
+        automatic int results_before;
+
+        `WAIT_CYCLES(expected_output.size() == vectors && expected_forward.size() == 0 && !output_in_block &&
+                     u_host_in.pending() == 0, tone_cycle_bound, "the engine to go idle before the solve")
+        repeat (20) @(posedge clk);
+        results_before = results_blocks;
+        send_vector(number, 0, tone);
+        `WAIT_CYCLES(results_blocks > results_before, tone_cycle_bound, "the results of the vector solved alone")
+        solve_cycles = results_last_cycle - input_last_cycle;
+        $display("FIGURE solve_cycles %0d", solve_cycles);
+        for (int v = 1; v < vectors; v++)
+            send_vector(number, v, tone);
+    endtask
+
     // Tones in order, with the host's ordering rule: rows of three tones
     // ahead, and each tone's vectors once its finished-row header has left.
     int     plan_number [64];
@@ -825,7 +869,8 @@ module qrd_tb;
         plan_count++;
     endfunction
 
-    task automatic run_plan(input bit merge, input bit forward, input bit peer, input int vectors);
+    task automatic run_plan(input bit merge, input bit forward, input bit peer, input int vectors,
+                            input bit measure_solve = 0);
         for (int n = 0; n < plan_count; n++) begin
             expect_tone(plan_number[n], plan_tone[n], merge, forward, vectors);
             if (peer)
@@ -835,8 +880,11 @@ module qrd_tb;
             send_channel(plan_number[n], plan_tone[n]);
         for (int n = 0; n < plan_count; n++) begin
             wait_tone(plan_tone[n], tone_cycle_bound * 3);
-            for (int v = 0; v < vectors; v++)
-                send_vector(plan_number[n], v, plan_tone[n]);
+            if (measure_solve && n == plan_count - 1)
+                solve_alone(plan_number[n], plan_tone[n], vectors);
+            else
+                for (int v = 0; v < vectors; v++)
+                    send_vector(plan_number[n], v, plan_tone[n]);
             if (n + 3 < plan_count)
                 send_channel(plan_number[n + 3], plan_tone[n + 3]);
         end

@@ -23,7 +23,7 @@
         plan_clear();
         for (int k = 0; k < 6; k++)
             plan_add(k, k);
-        run_plan(1, 1, 1, 2);
+        run_plan(1, 1, 1, 2, 1);
 
         for (int k = 0; k < 6; k++)
             header[k] = finished_header_cycle.exists(k) ? finished_header_cycle[k] : 0;
@@ -542,6 +542,77 @@
             fail($sformatf("STATUS write 12 ring cycles after the last answered with status %0d", status));
         ring_idle(12);
         check_idle_status("at the end of the ring test");
+
+        ring_on_scan_clock();
+    endtask
+
+    // Both clocks stop around every change of scan_mode, as the mode is static.
+    task automatic stop_clocks();
+        clk_running = 0;
+        ring_clk_running = 0;
+        #(2.0 * ring_period);
+    endtask
+
+    // With scan_mode at 1 and scan_en at 0 the ring domain captures on clk,
+    // and the ring_clk pin is held low. The hop must still answer in place
+    // and pass other packets on, one clk cycle later.
+    task automatic ring_on_scan_clock();
+        automatic logic [47:0] request [4];
+        automatic int id [4];
+        automatic logic [47:0] answer [4];
+        automatic bit lost;
+        automatic logic [31:0] value;
+        automatic logic [31:0] scan_config = 32'h0000_0032;
+
+        stop_clocks();
+        scan_mode = 1'b1;
+        ring_on_clk = 1;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        clk_running = 1;
+        repeat (4) @(posedge clk);
+        #(clock_period * 0.4);
+        ring_rst_n = 1'b1;
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+
+        request[0] = ring_request(HOP_ENGINE, 1'b0, REG_ID, 32'h0);
+        request[1] = ring_request(HOP_ENGINE, 1'b1, REG_CONFIG, scan_config);
+        request[2] = ring_request(HOP_ENGINE, 1'b0, REG_CONFIG, 32'h0);
+        request[3] = ring_request(HOP_AFTER, 1'b0, 8'h07, 32'h0);
+        @(posedge ring_clk);
+        #(DRIVE_DELAY);
+        for (int i = 0; i < 4; i++)
+            id[i] = ring_post(request[i]);
+        for (int i = 0; i < 4; i++)
+            ring_wait(id[i], answer[i], lost);
+        check_answer(request[0], answer[0], RING_OK, 1, id_expected, "ID read on the scan clock");
+        check_answer(request[1], answer[1], RING_OK, 1, scan_config, "CONFIG write on the scan clock");
+        check_answer(request[2], answer[2], RING_OK, 1, scan_config, "CONFIG read on the scan clock");
+        check_answer(request[3], answer[3], RING_OK, 1, 32'hC0FF_EE07, "read passed to the hop after on the scan clock");
+
+        // back to func, with both resets as after shift
+        stop_clocks();
+        scan_mode = 1'b0;
+        ring_on_clk = 0;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        clk_running = 1;
+        ring_clk_running = 1;
+        repeat (3) @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1'b1;
+        repeat (20) @(posedge clk);
+        #(clock_period * 0.4);
+        rst_n = 1'b1;
+        ring_idle(4);
+        config_value = '0;
+        read_checked(REG_CONFIG, value);
+        if (value !== 32'h0)
+            fail($sformatf("CONFIG reads %h after leaving scan mode and both resets", value));
+        read_checked(REG_ID, value);
+        if (value !== id_expected)
+            fail($sformatf("ID reads %h after leaving scan mode", value));
     endtask
 
     // finished-row store and host vectors
@@ -653,17 +724,19 @@
             check_status(expected_status, $sformatf("after case %0d with the merge off", k));
         end
 
-        // the same cases back to back, so that each tone's rows load while the one before is in the array
+        // The same cases back to back, so that each tone's rows load while the
+        // one before is in the array. These tones and the merged ones below
+        // set and clear every bit of the tone number between them.
         plan_clear();
         for (int k = 6; k < case_count; k++)
-            plan_add(k, 20 + k);
+            plan_add(k, 16'hA5A0 + k);
         run_plan(0, 1, 0, 2);
         check_status(expected_status, "after the directed cases back to back");
 
         configure(1, 1, 1, 2);
         foreach (merge_cases[i]) begin
             plan_clear();
-            plan_add(merge_cases[i], 100 + merge_cases[i]);
+            plan_add(merge_cases[i], 16'h5A50 + merge_cases[i]);
             run_plan(1, 1, 1, 2);
             check_status(expected_status, $sformatf("after case %0d with the merge on", merge_cases[i]));
         end
