@@ -5,7 +5,8 @@ The plan was reviewed once before design work, against the requirements
 alone, by working concrete cases through it. Every finding below was accepted
 and the specification carries its fix. The last column names the test or run
 that covers the finding and, where it has been run, what it showed. A finding
-whose covering run has not been made yet says so.
+whose covering run has not been made yet says so. Every bench test named here
+passes on the RTL as delivered.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +59,9 @@ whose covering run has not been made yet says so.
      - The pivot keeps its phase through a column and each finished row gets
        its phase factor once, on the way to the store. Two pivot buffers hide
        pivot changes. The goal is a product of at most 14,800 cycle-cells.
-     - bench ``test=workload`` (FIGURE local_cycles, rotation_cells);
-       ``tests/bench`` runs at one and three cells
+     - bench ``test=workload``: 14,313 cycles at one cell (goal 14,800).
+       ``tests/bench`` at two and three cells: 7,249 and 4,929 cycles
+       (14,498 and 14,787 cycle-cells), run R2
    * - DR-06
      - Pulsed credits were lost or doubled when one side of a link was reset,
        and a half-sent block was misframed.
@@ -82,8 +84,8 @@ whose covering run has not been made yet says so.
      - medium
      - Clock, reset and test inputs take no pin register, and scan_en gets a
        buffer tree.
-     - shift simulation through all 16 chains on the scan netlist
-       (``make scan-sim``)
+     - ``make scan-sim`` on the R10 netlist: 16 chains of 1,112 to 1,113
+       flops, every chain passes
    * - DR-09
      - A zero pivot gave a zero phase factor, which erased the row. Two equal
        rows left a pivot of 9 LSB whose reciprocal overflowed.
@@ -99,29 +101,32 @@ whose covering run has not been made yet says so.
      - high
      - Each bank of a pair has fixed read and write cycles, with small FIFOs on
        the array's side sized from a three-cell schedule.
-     - ``tests/bench`` run at three cells with the bank assertion on
+     - ``tests/bench`` run at three cells with the bank assertion on: passes,
+       no collision
    * - DR-11
      - The stage budget ignored the scan flop's delay, derates and skew, so 840
        ps was really about 760.
      - medium
      - The budget is 760 ps. A multiply takes two stages and the generation
        path is planned at 17 cycles or fewer against the limit of 20.
-     - first placement at SS: rotation cell and generation path stage slack,
-       SLVT share, recurrence count (runs record)
+     - run R9 at placement: rotation cell +43.7 ps, generation cell +62.4 ps,
+       SLVT 3.8%, recurrence 15 cycles. R10 sign-off: setup +23.2 ps
    * - DR-12
      - The SRAM view asks 50 ps of hold at every corner, which a flop beside
        the pins cannot give at FF.
      - medium
      - Bank inputs come from crossbar registers 40 to 80 um away and only the
        read data is registered beside the pins.
-     - FF hold report on the 592 SRAM input pins after the clock tree
+     - run R10: after the tree 20 inputs of P0 miss by up to 5.4 ps at FF,
+       none after repair, with 101 hold cells over the eight banks
    * - DR-13
      - A full flat run was planned at well under an hour, against about 100
        minutes seen for a similar block.
      - low
      - A full run is planned at 1.5 to 2 hours and about 20 GB, and CI stops at
        global placement.
-     - runs table (wall time and peak memory of every run to GDS)
+     - run R10: to GDS in 6 min 50 s and 4.8 GB, whole sign-off in 43 min
+       and 10.3 GB
    * - DR-14
      - With host vectors queued behind channel rows on one input stream, the
        finished-row store either deadlocked or solved a vector against the
@@ -150,8 +155,8 @@ whose covering run has not been made yet says so.
        synchronous reset while tready was low.
      - medium
      - Every gate's enable includes its domain's synchronized reset.
-     - four-state reset simulation with tready held low (``make xsim``);
-       bench ``test=resets``
+     - ``make xsim`` with tready held low: no unknown control output. Bench
+       ``test=resets`` passes
    * - DR-18
      - A registered ready input told the engine of a stall one cycle late, so
        a word was lost or repeated.
@@ -187,7 +192,8 @@ whose covering run has not been made yet says so.
      - Crossing chains get hold repair or a lockup latch. The func constraints
        hold scan_en and scan_mode at 0 and the clock limits are measured in
        func.
-     - sign-off hold in shift at FF; shift simulation
+     - run R10 sign-off: hold in shift at FF +2.7 ps. ``make scan-sim``
+       passes
    * - DR-23
      - An early or late tlast, or tuser on a single row, misframed tones or
        overwrote a slot.
@@ -203,7 +209,8 @@ whose covering run has not been made yet says so.
      - low
      - N, FN, S and FS are allowed and each bank turns its control pins toward
        the middle.
-     - floorplan check (``make check-floorplan``); bank path table
+     - ``make check-floorplan`` passes on R10 (orientations and control pin
+       sides held)
    * - DR-25
      - The SRAM view's 10% derate is small against the kit's TT-to-SS ratio of
        1.36 to 1.58.
@@ -216,11 +223,13 @@ whose covering run has not been made yet says so.
      - low
      - None. The ceiling guards against a runaway synthesis. ROTATION_CELLS is
        chosen from the first synthesis's count.
-     - runs table (cell count for each ROTATION_CELLS tried)
+     - run R2: 69,990, 74,025 and 78,606 cells at one, two and three
+       cells
    * - DR-27
      - Sign-off adds 3 mW to each SRAM's own Liberty power, so a bank counts up
        to about 5.8 mW in the IR-drop check.
      - low
      - None. The check is stricter than the requirement and the grid must meet
        3% with it.
-     - sign-off power and ir items (macro share from the power report)
+     - not measured yet: the power check of R10 could not read its
+       parasitics

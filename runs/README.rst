@@ -35,6 +35,18 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 19,636
      - synth 48 s 1.4 GB, place 37 s 1.3 GB
      - ``r01_first_placement.rst``
+   * - R2
+     - first full RTL at one, two and three cells
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 69,990, 74,025, 78,606
+     -
+     -
+     - ``r02_cell_count.rst``
    * - R6
      - after scan fixes
      - placement
@@ -59,3 +71,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 19,420
      - synth 72 s 1.4 GB, place 72 s 1.0 GB
      - ``r09_bank_regions.rst``
+   * - R10
+     - as delivered, one cell
+     - GDS, whole sign-off
+     - +23.2 (so)
+     - 0
+     - +2.7 (so)
+     - 0
+     - 0
+     - 67,469 synth, 80,244 placed
+     - 13,327 cells, 5,618 banks
+     - to GDS 6 min 50 s 4.8 GB, sign-off 43 min 10.3 GB
+     - ``r10_first_signoff.rst``

@@ -87,5 +87,15 @@ finding DR-12), 75 inputs a bank including the clock pin::
   p0     20                      -5.4    0              5.5 ps   63
   p1     0                        6.0    0             10.3 ps    8
 
+The project's clock check (``make check-clocks``) on sign-off's extraction
+of this layout, at every sink of clk in func::
+
+  corner    sinks  banks  earliest   latest    skew  banks from      to  result
+  SS        17678      8     233.5    281.3    47.8       239.2   261.1  pass
+  FF        17678      8     152.6    189.5    36.9       157.8   173.2  pass
+
+The Vt check (``make check-vt``) counted 2,840 SLVT cells of 80,244 (3.5%),
+and the shift simulation (``make scan-sim``) passed on all 16 chains.
+
 The power figures and the IR drop were not measured in this run, because the
 power check could not read the parasitics. The picture is ``r10_route.jpg``.
