@@ -210,14 +210,16 @@ passes on the RTL as delivered.
      - N, FN, S and FS are allowed and each bank turns its control pins toward
        the middle.
      - ``make check-floorplan`` passes on R10 (orientations and control pin
-       sides held)
+       sides held). The bank path table of R10 shows every bank's control
+       paths with 625 ps or more of slack
    * - DR-25
      - The SRAM view's 10% derate is small against the kit's TT-to-SS ratio of
        1.36 to 1.58.
      - low
      - None needed: the read data is registered beside the pins and that stage
        keeps about 500 ps.
-     - bank path table (read stage slack)
+     - run R10 bank path table (``runs/r10_bank_paths.rst``): read stage
+       slack 647 to 667 ps at SS, estimates on the typical-only view
    * - DR-26
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000.
      - low
