@@ -71,7 +71,7 @@ Causes and fixes:
   listed as retimed, and the placed netlist is proved equal to the RTL by the
   equivalence check. 1,295 multiplier registers of the rotation cell remain
   undecided and rest on sign-off's random runs.
-- Mutants. Seven survivors need better tests (``tb/pending``).
+- Mutants. Seven survivors need better tests (``signoff/pending``).
 - Record. ``runs/signoff.csv`` is written by a run with ``--record``.
 
 The clock tree's bank report at FF, before and after hold repair (review
