@@ -13,7 +13,8 @@ document, and the arithmetic and the schedule in the specification.
 Views
 -----
 
-The hand-off views are built by ``make handoff`` from the routed database.
+The hand-off views are built by ``make handoff`` from the database after
+the timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -22,22 +23,24 @@ The hand-off views are built by ``make handoff`` from the routed database.
      - file
      - note
    * - layout
-     - ``build/handoff/qrd.gds``
-     - kit cells and the eight ``fakeram_256x64`` macros merged
+     - ``build/qrd/7_eco.gds``
+     - kit cells merged, the eight ``fakeram_256x64`` macros as empty cells
+       to be replaced by the chip's own SRAM layout
    * - abstract
-     - ``build/handoff/qrd.lef``
+     - ``build/qrd/handoff/qrd.lef``
      - pins on their locked edges, supply pins on M9
    * - timing
-     - ``build/handoff/qrd_ss.lib``, ``build/handoff/qrd_ff.lib``
+     - ``build/qrd/handoff/qrd_SS.lib``, ``build/qrd/handoff/qrd_FF.lib``
      - one session a corner, from an SDC without driving cells
    * - netlist
-     - ``build/handoff/qrd.v``
-     - after the last ECO, scan chains stitched
+     - ``build/qrd/handoff/qrd.v``
+     - after the ECO, scan chains stitched
    * - parasitics
-     - ``build/handoff/qrd_ss.spef``, ``build/handoff/qrd_ff.spef``
-     - extracted from the routed database
+     - ``build/qrd/handoff/qrd.spef``
+     - the flow's own extraction of the routed database
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``build/qrd/handoff/qrd.sdc``, ``constraints/func.sdc``,
+       ``constraints/shift.sdc``
      - one file a mode
 
 The SRAM macro ships a typical-only timing view, so every figure that rests on
