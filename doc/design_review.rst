@@ -233,5 +233,5 @@ passes on the RTL as delivered.
      - low
      - None. The check is stricter than the requirement and the grid must meet
        3% with it.
-     - not measured yet: the power check of R10 could not read its
-       parasitics
+     - run R11: 58.7 mW, of which the banks take 46.6 mW (5.8 mW each).
+       Static IR drop 1.00%, within 3%

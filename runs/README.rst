@@ -7,6 +7,8 @@ locked uncertainty. Figures marked (est.) come from the flow's own placement
 or routing estimates, (so) from the sign-off command. Every figure that rests
 on the SRAM's typical-only view is an estimate. Area is standard cells and
 banks, in um2. Wall time and peak memory are for the stage named.
+``signoff.csv`` holds the main figures of the last whole sign-off run, as
+``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +85,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,327 cells, 5,618 banks
      - to GDS 6 min 50 s 4.8 GB, sign-off 43 min 10.3 GB
      - ``r10_first_signoff.rst``
+   * - R11
+     - as delivered, names fixed
+     - GDS, whole sign-off OPEN
+     - +23.2 (so)
+     - 0
+     - +2.7 (so)
+     - 0
+     - 0
+     - 67,469 synth, 80,244 placed
+     - 13,327 cells, 5,618 banks
+     - to GDS 10 min 57 s 4.8 GB, sign-off 56 min 10.7 GB
+     - ``r11_signoff.rst``
