@@ -47,6 +47,14 @@ The RTL comparison passed once the solver's recoded multiplier registers were
 listed as retimed. The equivalence check (``make equiv``) proves the placed
 netlist equal to the RTL in full, these registers included.
 
+The project's own checks on the same database, after the sign-off run and
+on its extraction, gave the figures of R10 again::
+
+  check-clocks  SS 233.5 to 281.3 ps, skew 47.8 ps; FF 152.6 to 189.5 ps, skew 36.9 ps  PASS
+  check-vt      SLVT 3.5% (2,840 of 80,244)                                               PASS
+  scan-sim      16 chains of 1,112 to 1,113 flops, every chain shifts                     PASS
+  check-floorplan  crossbar registers 44 to 61 um from their banks, chains balanced       PASS
+
 Open after this run: the five surviving mutants and the back-substitution
 rate (``signoff/pending``). The picture is ``r11_route.jpg``. The whole
 sign-off was run from its commands one by one rather than by ``make
