@@ -5,8 +5,9 @@ The engine talks to the host over two AXI4-Stream ports, to its chipset
 peers over two 64-bit links with level credits, and to the configuration
 master over one hop of a daisy-chained register ring. The streams and links
 are synchronous to ``clk`` and the ring to ``ring_clk``. Every block on a
-stream or link starts with a header word that gives its kind and its tone
-number, so a receiver never has to count blocks to know what it holds. The
+stream or link starts with a header word that gives its kind, its sequence
+number and its tone number, so a receiver never has to count blocks to know
+what it holds. The
 arithmetic behind the data is in ``specification.rst``, and
 ``tests/cases/README.rst`` describes the test vectors made from the reference
 model.
@@ -71,7 +72,8 @@ A header word has this layout:
 ========  ===================================================================
 bits      field
 ========  ===================================================================
-63:32     marker, exactly 0x8000_8000
+63:48     marker, exactly 0x8000
+47:32     sequence number of the tone (below)
 31:24     kind (table below)
 23:16     flags. On output, bit 16 marks an error result and the other bits
           are 0. On input the byte is ignored.
@@ -81,9 +83,23 @@ bits      field
 A data word carries two complex entries, {Q1, I1, Q0, I0} from bit 63 down.
 Entry 0 is in bits 31:0 with its real part in bits 15:0, and entry 1 in bits
 63:32. Each part is a 16-bit two's complement number with 12 fraction bits
-(4096 is 1.0). The engine never sends -32768 in an entry field, so the
-marker never appears in the upper half of a payload word that the engine
-sends, and a header can be recognised anywhere in its output.
+(4096 is 1.0). The engine never sends -32768 in an entry field, because the
+input stream replaces it (see below) and every result saturates at
++/-32767. So the marker never appears in bits 63:48 of a payload word on a
+link, and a link receiver recognises a header by its marker alone. On
+m_axis one payload word can carry the marker, a reciprocal word whose odd
+row has a zero diagonal (0x8000_0000 in bits 63:32), but its bits 31:24 are
+0x00 or 0x80, never a kind from the table below. A host that looks for the
+next block after a cut one therefore takes a word as a header only when it
+has both the marker and a valid kind.
+
+Tone numbers name the tone and start again with every channel update, so
+they cannot tell an old block from a new one. The sequence number does. The
+host gives every channel block a sequence number that goes up by one, modulo
+2^16, from one tone to the next, and gives a tone the same number on every
+engine of the chipset. The engine keeps it with the tone and writes it into
+the tone's forwarded link block, finished-row block and results blocks. The
+field is ignored in a host vector's header and is 0 in an error result.
 
 ======  ================  ===========  =============  ====================================================
 kind    block             port         payload words  payload
@@ -131,11 +147,11 @@ a diagonal of 1.0 (4096) gives R = 32767, h = 3.
 Results and error results
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A results block carries the tone number of its host vector and x_0 to x_15.
-When a host vector is dropped, the engine sends an error result instead: a
-results header with the dropped vector's tone number and flags 0x01,
-followed by 8 words of 0, with tuser 1. Only an error result has a nonzero
-flags byte.
+A results block carries the tone number and sequence number of the tone
+that the store holds, and x_0 to x_15. When a host vector is dropped, the
+engine sends an error result instead: a results header with the dropped
+vector's tone number, sequence number 0 and flags 0x01, followed by 8 words
+of 0, with tuser 1. Only an error result has a nonzero flags byte.
 
 Input stream
 ------------
@@ -192,15 +208,25 @@ channel rows.
 
 The credit is a level. The receiver drives ``up_credit`` high while its block
 buffer is free, the engine is enabled with the merge on, and it is out of
-reset. The buffer stays free
-while a block is arriving, until its last word, and becomes free again once
-the engine has used the block (merged it and sent the residual, or dropped
-it). The sender starts exactly one block, from its header, for each rise of
-``dn_credit`` while it has a block to send. A credit that is already high
-when the sender leaves reset, or when its enable first reaches it, counts as
-a rise. ``up_ready`` rises three cycles after ``up_credit`` rises at the
-earliest, so a sender that was cut off in mid-block has seen the rise before
-the receiver takes a word.
+reset. The buffer stays free while a block is arriving, until a good block's
+last word has been taken, and becomes free again once the engine has used
+the block (merged it and sent the residual, or dropped it). The sender starts
+exactly one block, from its header, for each rise of ``dn_credit`` while it
+has a block to send, and a rise that comes while it has none is kept until
+it has one. A credit that is already high when the sender leaves reset, or
+when its enable first reaches it, counts as a rise. ``up_ready`` rises three
+cycles after ``up_credit`` rises at the earliest, so a sender that was cut
+off in mid-block has seen the rise before the receiver takes a word.
+
+A sender counts a block as sent once its last word has gone, whether the
+receiver kept it or not. So when the receiver discards a block at a word
+with last (a last early or late, a last after a bad header, or a header word
+with last), it drives ``up_credit`` low for four cycles and then raises it
+again, and that rise is the credit for the sender's next block. For example,
+a block whose last comes with payload word 300 is discarded, the credit
+falls for four cycles, and the sender's next block follows the rise. A block
+cut short by a header in mid-block gets no such pulse, because the header
+starts the block that the credit was given for.
 
 Each side can be reset alone without losing or doubling a block:
 
@@ -275,7 +301,7 @@ bit   STATUS event (sticky)       set by
 ====  ==========================  ===============================================================
 0     saturation                  any saturated entry, pivot magnitude or result, and an input
                                   field of -32768
-1     tone mismatch               a merge found different tone numbers and dropped a block
+1     tone mismatch               a merge found different sequence or tone numbers and dropped a block
 2     malformed stream block      a block on s_axis with a bad header or a tlast early or late
 3     malformed link block        a block on ``up_*`` with a bad header, a last early or late, or a
                                   header in mid-block
@@ -358,12 +384,15 @@ resource, or says that the order is free.
    * - a channel block with both local slots busy
      - Held on s_axis by ``s_axis_tready`` until a slot is free. Nothing is
        dropped.
-   * - tone numbers at the merge
-     - With d = (peer tone - local tone) modulo 2^16: d = 0 merges. d from 1
-       to 32767 drops the local tone (no finished rows, no downstream block,
-       not counted in TONES_DONE) and keeps the peer block for the next local
-       tone. Any other d drops the peer block and frees the P banks. A
-       mismatch sets STATUS bit 1.
+   * - sequence numbers at the merge
+     - With d = (peer sequence number - local sequence number) modulo 2^16:
+       d = 0 with equal tone numbers merges. d from 1 to 32767 drops the
+       local tone (no finished rows, no downstream block, not counted in
+       TONES_DONE) and keeps the peer block for the next local tone. d from
+       32768 to 65535 drops the peer block and frees the P banks. d = 0 with
+       different tone numbers drops both. A mismatch sets STATUS bit 1. Tone
+       numbers alone never order two blocks, because they start again with
+       every channel update.
    * - a peer block with the merge off
      - ``up_credit`` stays low while merge_enable is 0, so no block arrives.
        A block that was already arriving when the merge was switched off is
@@ -393,10 +422,18 @@ resource, or says that the order is free.
 Resets
 ------
 
-Both resets assert asynchronously and release through two flops of their own
-domain. No port accepts or offers a transfer while the logic behind it is in
-reset: ``s_axis_tready``, ``m_axis_tvalid``, ``up_ready``, ``up_credit``,
-``dn_valid`` and ``ring_out_valid`` are low.
+Each reset pin goes through a synchronizer of its own domain, which both
+asserts and releases the domain's reset on a clock edge, so that no flop sees
+the pin change in mid-cycle. A domain is in reset from the third rising edge
+of its clock after the pin falls until the fourth rising edge after the pin
+rises. Either edge can be one later when the pin changes close to an edge,
+and the clock must run for the reset to act. No port accepts or offers a
+transfer while the logic behind it is in reset: ``s_axis_tready``,
+``m_axis_tvalid``, ``up_ready``, ``up_credit``, ``dn_valid`` and
+``ring_out_valid`` are low from the edge that starts the reset until at
+least the edge that ends it. A transfer in the cycles between the pin's fall
+and the start of the reset is completed at the port and then lost with the
+rest of the domain's state.
 
 A compute reset alone (``rst_n``) clears everything in the clk domain. Any
 tone in flight is dropped, both local slots, the P banks and the finished-row
@@ -423,8 +460,8 @@ store are freed, and STATUS, TONES_DONE, LAST_TONE and LOCAL_CYCLES return to
 
 A ring reset alone (``ring_rst_n``) clears CONFIG and the ring-side copies.
 Packets that arrive during it are lost, neither answered nor forwarded, and
-``ring_out_valid`` is low. The hop takes packets again from the third rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises (the fourth when the release
+``ring_out_valid`` is low. The hop takes packets again from the fifth rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises (the sixth when the release
 falls close to an edge), so a packet sent before that may be lost. The
 compute domain keeps its last CONFIG until the first round after the ring
 reset brings the cleared value. Its enable then falls, so the engine finishes
@@ -442,8 +479,8 @@ Malformed blocks
 
 Every receiver counts words, takes the kind and tuser from the header and
 bounds its addresses. A malformed block never changes a slot in use, and the
-tone pairing is kept, because a lost tone's peer block is then dropped as the
-older one at the next merge.
+tone pairing is kept, because the sequence numbers then drop the tone whose
+partner was lost at the next merge.
 
 .. list-table::
    :header-rows: 1
@@ -479,6 +516,8 @@ older one at the next merge.
    * - a header word with last
      - Discarded. STATUS bit 3.
 
-A discarded link block leaves the credit high, so the sender does not send
-it again. The local tone that waited for it then meets the next peer block,
-finds it newer and is dropped as described above.
+A link block discarded at a word with last is followed by the four-cycle
+credit pulse described under Peer links, so the sender goes on with its next
+block and does not send the lost one again. The local tone that waited for
+it then meets the next peer block, finds its sequence number newer and is
+dropped as described above.

@@ -92,7 +92,8 @@ local slot.
    rows j+1 to 15 are each rotated against it, in that order, to zero their
    entry in column j.
 3. Merge. When the merge is enabled, the peer block arrives on the upstream
-   link into the P banks. Its tone number must equal the local tone's. For
+   link into the P banks. Its sequence and tone numbers must equal the
+   local tone's. For
    column j = 0 to 15, peer rows 0 to 15 are each rotated against local row
    j, in that order, until the peer rows are zero in columns 0 to 15. What is
    left of the peer rows is the residual.
@@ -118,8 +119,10 @@ the merge off and forwarding on, sent downstream.
 Function per configuration
 --------------------------
 
-The merge and forwarding enables are latched for each tone when its channel
-block's header is taken, so a change of CONFIG applies from the next tone.
+The merge and forwarding enables and the number of host vectors are latched
+for each tone when its channel block's header is taken, and travel with the
+tone into the finished-row store, so a change of CONFIG applies from the next
+tone taken and never to a tone already inside.
 
 =============  ===============  ===========================================  ====================================
 merge_enable   forward_enable   finished rows                                block sent on dn_*
@@ -143,12 +146,18 @@ factorization of all 64 lines together. Which columns each level of the
 chipset's merge tree finishes, and how the residual is reordered between
 levels, is the chipset's schedule and lies outside the engine.
 
-At the merge the tone numbers are compared. With d = (peer tone - local tone)
-modulo 2^16, d = 0 starts the merge. A d from 1 to 32767 means the local tone
-is older: it is dropped without finished rows or a downstream block, and the
-peer block waits for the next local tone. Any other d means the peer block is
-older: it is dropped and the P banks are freed for the next one. Either
-mismatch sets the tone mismatch bit of STATUS.
+At the merge the sequence numbers are compared, because tone numbers start
+again with every channel update and cannot say which block is older. With
+d = (peer sequence - local sequence) modulo 2^16, d = 0 starts the merge if
+the tone numbers agree as well. A d from 1 to 32767 means the local tone is
+older: it is dropped without finished rows or a downstream block, and the
+peer block waits for the next local tone. A d from 32768 to 65535 means the
+peer block is older: it is dropped and the P banks are freed for the next
+one. Equal sequence numbers with different tone numbers drop both. Every
+mismatch sets the tone mismatch bit of STATUS. For example, if the peer
+block of the last tone of an update is lost, the local copy of that tone
+meets the first peer block of the next update, whose sequence number is one
+higher, and is dropped at once.
 
 Arithmetic
 ----------
@@ -484,9 +493,14 @@ clock         pin             func mode                          shift mode
                                                                  ring domain on ``clk``
 ============  ==============  =================================  =====================================
 
-``rst_n`` and ``ring_rst_n`` each assert asynchronously and deassert through
-a ``qrd_reset_sync`` in their own domain. Every other flop resets
-synchronously, so that it maps to a scan flop. While a domain is in reset,
+``rst_n`` and ``ring_rst_n`` each go through a ``qrd_reset_sync`` in their
+own domain: two flops with an asynchronous clear, which release on the
+clock, and then two plain flops, which also make the assertion synchronous.
+Every other flop resets synchronously, so that it maps to a scan flop, and
+its reset input therefore must never change in mid-cycle. A pin that falls
+at any time reaches the domain's reset on the second clock edge after it,
+through the two plain flops, and the domain's flops take their reset values
+on the edge after that. While a domain is in reset,
 none of its ports accepts or offers a transfer. The configuration registers
 live in the ring domain, so a compute reset alone keeps them, and the
 register ring keeps answering through a compute reset. What each reset alone

@@ -13,6 +13,8 @@ import qrd_model as model
 RSQRT_BOUND_LSB = 1.6
 SMALLEST_DIAGONAL = 0.05
 
+VALID_KINDS = (model.KIND_CHANNEL, model.KIND_VECTOR, model.KIND_FINISHED, model.KIND_RESULTS, model.KIND_LINK)
+
 failures = []
 
 
@@ -62,16 +64,38 @@ def check_rotations():
 
 
 def check_tone_check():
-    check(model.merge_check(40, 40) == "merge", "equal tones")
-    check(model.merge_check(40, 0) == "drop_peer", "older peer block")
-    check(model.merge_check(0, 40) == "drop_local", "older local tone")
-    check(model.merge_check(0xFFFF, 2) == "drop_local", "tone numbers wrap")
-    result = model.run_tone([[(0, 0)] * 64] * 16, True, True, [[(0, 0)] * 64] * 16, tone=8, peer_tone=9)
+    check(model.merge_check(0x140, 40, 0x140, 40) == "merge", "equal numbers")
+    check(model.merge_check(0x140, 40, 0x120, 40) == "drop_peer", "older peer block")
+    check(model.merge_check(0x120, 40, 0x140, 40) == "drop_local", "older local tone")
+    check(model.merge_check(0xFFFF, 3, 2, 3) == "drop_local", "sequence numbers wrap")
+    check(model.merge_check(0x140, 40, 0x140, 41) == "drop_both", "equal sequence, other tone")
+    check(model.merge_check(0x140, 2, 0x141, 0) == "drop_local", "tone number ignored in the order")
+    result = model.run_tone([[(0, 0)] * 64] * 16, True, True, [[(0, 0)] * 64] * 16,
+                            sequence=8, tone=8, peer_sequence=9, peer_tone=8)
     check(result.dropped == "drop_local" and result.finished is None, "mismatch drops the tone")
     check(result.status == model.STATUS_TONE_MISMATCH, "mismatch status")
 
+    # update restart with the peer block of tone 2 lost
+    start = 0xFFFE
+    local = [((start + k) & 0xFFFF, tone) for k, tone in enumerate((0, 1, 2, 0))]
+    peer = [local[0], local[1], local[3]]
+    decisions, waiting_local, waiting_peer = model.pair_blocks(local, peer)
+    check(decisions == [("merge", local[0], peer[0]), ("merge", local[1], peer[1]),
+                        ("drop_local", local[2], peer[2]), ("merge", local[3], peer[2])],
+          f"update restart: {decisions}")
+    check(not waiting_local and not waiting_peer, "update restart leaves blocks waiting")
+
 
 def check_packing():
+    word = model.header(model.KIND_LINK, 14, 0x010E)
+    check(word == 0x8000_010E_0500_000E, f"header layout {word:016x}")
+    check(model.parse_header(word) == (model.KIND_LINK, 0x010E, 14, 0), "header round trip")
+    check(model.parse_header(0x8000_8000_0500_000E) == (model.KIND_LINK, 0x8000, 14, 0), "old marker read")
+    check(model.parse_header(0x7FFF_010E_0500_000E) is None, "word without the marker")
+    error = model.error_result_block(9)
+    check(model.parse_header(error[0]) == (model.KIND_RESULTS, 0, 9, model.FLAG_ERROR) and len(error) == 9,
+          "error result")
+
     rows = [[(r * 64 + k - 512, -(r + k)) for k in range(model.COLUMNS)] for r in range(model.ROWS)]
     finished = [[(0, 0)] * i + rows[i][i:] for i in range(model.ROWS)]
     recips = [arith.reciprocal(m) for m in range(1, 17)]
@@ -123,6 +147,7 @@ def check_case_files():
     for number in range(index[0]):
         folder = make_cases.CASES / f"case_{number:02d}"
         tone = (index[number + 1] >> 32) & 0xFFFF
+        sequence = make_cases.SEQUENCE_BASE + number
         for path in sorted(folder.glob("*.hex")):
             words = read_hex(path)
             name = path.stem.split("_", 1)[1] if path.stem.startswith(("on_", "off_")) else path.stem
@@ -135,14 +160,29 @@ def check_case_files():
                 blocks = [words[i:i + size] for i in range(0, len(words), size)]
             for block in blocks:
                 kind = kinds.get(name, model.KIND_VECTOR if name == "vectors" else model.KIND_RESULTS)
-                check(model.parse_header(block[0]) == (kind, tone, 0), f"{path}: header {block[0]:016x}")
+                check(model.parse_header(block[0]) == (kind, sequence, tone, 0), f"{path}: header {block[0]:016x}")
                 sent = name in ("finished", "forward", "results", "peer")
                 entries = block[1:model.FINISHED_ROW_WORDS + 1] if name == "finished" else block[1:]
                 for word in entries:
                     fields = [(word >> shift) & 0xFFFF for shift in (0, 16, 32, 48)]
                     check(not (sent and 0x8000 in fields), f"{path}: -32768 in an output word {word:016x}")
-                for word in block[1:]:
-                    check(word >> 32 != model.HEADER_MARKER or not sent, f"{path}: marker in payload")
+                for word in entries:
+                    check(word >> 48 != model.HEADER_MARKER or not sent, f"{path}: marker in payload {word:016x}")
+
+                # A zero diagonal in an odd row puts 0x8000 in bits 63:48 of its reciprocal word, so
+                # these words are held only to carry no valid kind under the marker.
+                for word in block[len(entries) + 1:]:
+                    lookalike = model.parse_header(word)
+                    check(lookalike is None or lookalike[0] not in VALID_KINDS,
+                          f"{path}: reciprocal word {word:016x} reads as a header")
+
+
+def check_header_pattern():
+    names = [case["name"] for case in make_cases.build_cases()]
+    folder = make_cases.CASES / f"case_{names.index('header_pattern'):02d}"
+    payload = read_hex(folder / "channel.hex")[1:]
+    lookalikes = [word for word in payload if model.parse_header(word) is not None]
+    check(len(lookalikes) >= 4, f"{folder}: {len(lookalikes)} payload words read as headers")
 
 
 def main():
@@ -153,6 +193,7 @@ def main():
     check_rom()
     check_cases()
     check_case_files()
+    check_header_pattern()
     for message in failures:
         print("FAIL", message)
     print("model checks", "failed" if failures else "passed")

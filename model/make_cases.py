@@ -14,6 +14,10 @@ CASES = ROOT / "tests" / "cases"
 VECTORS_PER_TONE = 2
 SEED = 2027
 
+# Case NN goes out with sequence number NN + 0x0100, so that a bench which mixes up the tone and
+# sequence fields fails on every case.
+SEQUENCE_BASE = 0x0100
+
 
 def quantize(value):
     def part(x):
@@ -135,7 +139,28 @@ def build_cases():
     full_block[2][7] = (-32768, 32767)
     add("full_scale", "entries over the whole range, one -32768 input field",
         full_block, block_from_matrix(crosstalk(rng)))
+
+    add("header_pattern", "payload words equal to header words, -32768 in several fields",
+        header_pattern_block(block_from_matrix(crosstalk(rng)), len(cases)), block_from_matrix(crosstalk(rng)))
     return cases
+
+
+def header_pattern_block(rows, number):
+    """Channel rows with some payload words that read exactly as header words."""
+    tone = number
+    sequence = SEQUENCE_BASE + number
+    patterns = {
+        0: model.header(model.KIND_CHANNEL, tone, sequence),
+        45: 0x8000_0105_0500_000E,
+        200: 0x8000_8000_0500_000E,
+        333: 0x8000_8000_8000_8000,
+        400: model.header(model.KIND_VECTOR, tone, sequence),
+        511: model.header(model.KIND_LINK, tone, sequence),
+    }
+    words = model.rows_to_words(rows)
+    for position, word in patterns.items():
+        words[position] = word
+    return model.words_to_rows(words)
 
 
 # output
@@ -144,13 +169,13 @@ def write_hex(path, words):
     path.write_text("".join(f"{word:016x}\n" for word in words))
 
 
-def expected(case, merge_enable, tone):
+def expected(case, merge_enable, tone, sequence):
     result = model.run_tone(case["channel"], merge_enable, True, case["peer"], case["vectors"])
-    finished = model.finished_stream_block(result, tone)
-    forward = model.link_block(result.forwarded, tone)
+    finished = model.finished_stream_block(result, tone, sequence)
+    forward = model.link_block(result.forwarded, tone, sequence)
     results = []
     for x in result.results:
-        results.extend(model.results_stream_block(x, tone))
+        results.extend(model.results_stream_block(x, tone, sequence))
     return result, finished, forward, results
 
 
@@ -170,20 +195,21 @@ def main():
     manifest = []
     for number, case in enumerate(cases):
         tone = number
+        sequence = SEQUENCE_BASE + number
         folder = CASES / f"case_{number:02d}"
         folder.mkdir(exist_ok=True)
         files = ["channel.hex", "peer.hex", "vectors.hex"]
 
-        write_hex(folder / "channel.hex", model.channel_block(case["channel"], tone))
-        write_hex(folder / "peer.hex", model.link_block(case["peer"], tone))
+        write_hex(folder / "channel.hex", model.channel_block(case["channel"], tone, sequence))
+        write_hex(folder / "peer.hex", model.link_block(case["peer"], tone, sequence))
         vectors = []
         for vector in case["vectors"]:
-            vectors.extend(model.vector_block(vector, tone))
+            vectors.extend(model.vector_block(vector, tone, sequence))
         write_hex(folder / "vectors.hex", vectors)
 
         a_status = 0
         if case["a_channel"] is not None:
-            write_hex(folder / "a_channel.hex", model.channel_block(case["a_channel"], tone))
+            write_hex(folder / "a_channel.hex", model.channel_block(case["a_channel"], tone, sequence))
             a_status = model.run_tone(case["a_channel"], False, True).status
             files.append("a_channel.hex")
 
@@ -191,7 +217,7 @@ def main():
         checks = {}
         counts = {}
         for setting, merge_enable in (("off", False), ("on", True)):
-            result, finished, forward, results = expected(case, merge_enable, tone)
+            result, finished, forward, results = expected(case, merge_enable, tone, sequence)
             write_hex(folder / f"{setting}_finished.hex", finished)
             write_hex(folder / f"{setting}_forward.hex", forward)
             write_hex(folder / f"{setting}_results.hex", results)

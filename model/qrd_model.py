@@ -14,7 +14,7 @@ FINISHED_WORDS = FINISHED_ROW_WORDS + RECIP_WORDS
 VECTOR_WORDS = 32
 RESULT_WORDS = 8
 
-HEADER_MARKER = 0x80008000
+HEADER_MARKER = 0x8000
 KIND_CHANNEL = 0x01
 KIND_VECTOR = 0x02
 KIND_FINISHED = 0x03
@@ -32,14 +32,15 @@ STATUS_ZERO = 1 << 5
 
 # words and blocks
 
-def header(kind, tone, flags=0):
-    return (HEADER_MARKER << 32) | (kind << 24) | (flags << 16) | (tone & 0xFFFF)
+def header(kind, tone, sequence, flags=0):
+    return (HEADER_MARKER << 48) | ((sequence & 0xFFFF) << 32) | (kind << 24) | (flags << 16) | (tone & 0xFFFF)
 
 
 def parse_header(word):
-    if word >> 32 != HEADER_MARKER:
+    """(kind, sequence, tone, flags), or None for a word without the marker."""
+    if word >> 48 != HEADER_MARKER:
         return None
-    return (word >> 24) & 0xFF, word & 0xFFFF, (word >> 16) & 0xFF
+    return (word >> 24) & 0xFF, (word >> 32) & 0xFFFF, word & 0xFFFF, (word >> 16) & 0xFF
 
 
 def pack_entry(entry):
@@ -244,14 +245,33 @@ def solve(finished, recips, vector):
 
 # engine behaviour for one tone
 
-def merge_check(local_tone, peer_tone):
-    """'merge' when the numbers match, else which block is older and dropped: 'drop_local' or 'drop_peer'."""
-    distance = (peer_tone - local_tone) & 0xFFFF
+def merge_check(local_sequence, local_tone, peer_sequence, peer_tone):
+    """'merge', or which block goes: 'drop_local', 'drop_peer' or 'drop_both'."""
+    distance = (peer_sequence - local_sequence) & 0xFFFF
     if distance == 0:
-        return "merge"
+        return "merge" if local_tone == peer_tone else "drop_both"
     if distance < 0x8000:
         return "drop_local"
     return "drop_peer"
+
+
+def pair_blocks(local_blocks, peer_blocks):
+    """Merge pairing over a run of tones, each block given as (sequence, tone).
+
+    Returns (outcome, local block, peer block) in the order the engine decides them, then the
+    blocks still waiting. A local tone meets the oldest peer block that has not been used.
+    """
+    decisions = []
+    local = list(local_blocks)
+    peer = list(peer_blocks)
+    while local and peer:
+        outcome = merge_check(local[0][0], local[0][1], peer[0][0], peer[0][1])
+        decisions.append((outcome, local[0], peer[0]))
+        if outcome != "drop_local":
+            peer.pop(0)
+        if outcome != "drop_peer":
+            local.pop(0)
+    return decisions, local, peer
 
 
 class ToneResult:
@@ -268,16 +288,20 @@ class ToneResult:
         self.local_events = None
 
 
-def run_tone(channel_rows, merge_enable, forward_enable, peer_rows=None, vectors=(), tone=0, peer_tone=None):
+def run_tone(channel_rows, merge_enable, forward_enable, peer_rows=None, vectors=(),
+             sequence=0, tone=0, peer_sequence=None, peer_tone=None):
     """One tone with the configuration latched at its load. Rows are lists of 16 rows of 64 complex entries.
 
-    With the merge on and a peer tone that differs, nothing is computed and result.dropped says which block goes.
+    With the merge on and a peer block whose numbers differ, nothing is computed and result.dropped
+    says which block goes.
     """
     result = ToneResult()
-    if merge_enable and peer_tone is not None and merge_check(tone, peer_tone) != "merge":
-        result.dropped = merge_check(tone, peer_tone)
-        result.status = STATUS_TONE_MISMATCH
-        return result
+    if merge_enable and peer_sequence is not None:
+        outcome = merge_check(sequence, tone, peer_sequence, peer_tone)
+        if outcome != "merge":
+            result.dropped = outcome
+            result.status = STATUS_TONE_MISMATCH
+            return result
 
     events = Events()
     rows, saturated = clamp_input(channel_rows)
@@ -309,24 +333,28 @@ def run_tone(channel_rows, merge_enable, forward_enable, peer_rows=None, vectors
     return result
 
 
-def finished_stream_block(result, tone):
-    return [header(KIND_FINISHED, tone)] + finished_block_words(result.finished, result.recips)
+def finished_stream_block(result, tone, sequence):
+    return [header(KIND_FINISHED, tone, sequence)] + finished_block_words(result.finished, result.recips)
 
 
-def results_stream_block(x, tone):
-    return [header(KIND_RESULTS, tone)] + entries_to_words(x)
+def results_stream_block(x, tone, sequence):
+    return [header(KIND_RESULTS, tone, sequence)] + entries_to_words(x)
 
 
-def link_block(rows, tone):
-    return [header(KIND_LINK, tone)] + rows_to_words(rows)
+def error_result_block(tone):
+    return [header(KIND_RESULTS, tone, 0, FLAG_ERROR)] + [0] * RESULT_WORDS
 
 
-def channel_block(rows, tone):
-    return [header(KIND_CHANNEL, tone)] + rows_to_words(rows)
+def link_block(rows, tone, sequence):
+    return [header(KIND_LINK, tone, sequence)] + rows_to_words(rows)
 
 
-def vector_block(vector, tone):
-    return [header(KIND_VECTOR, tone)] + list(vector)
+def channel_block(rows, tone, sequence):
+    return [header(KIND_CHANNEL, tone, sequence)] + rows_to_words(rows)
+
+
+def vector_block(vector, tone, sequence):
+    return [header(KIND_VECTOR, tone, sequence)] + list(vector)
 
 
 # floating-point check
