@@ -57,8 +57,9 @@ set_output_delay {*}$ring -max 5000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Resets
-# Both resets assert asynchronously and are released through a two-stage synchronizer, so a reset pin only needs a
-# bounded path to its synchronizer. One period of the receiving clock bounds it without a hold check.
+# A reset pin reaches only the clear pins of its synchronizer's first two flops, which release on the clock, and two
+# plain flops after them make the assertion synchronous too. The pin therefore only needs a bounded path to those
+# two clear pins, and one period of the receiving clock bounds it without a hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -221,8 +221,9 @@ off in mid-block has seen the rise before the receiver takes a word.
 A sender counts a block as sent once its last word has gone, whether the
 receiver kept it or not. So when the receiver discards a block at a word
 with last (a last early or late, a last after a bad header, or a header word
-with last), it drives ``up_credit`` low for four cycles and then raises it
-again, and that rise is the credit for the sender's next block. For example,
+with last), it drives ``up_credit`` low for four cycles, starting within
+eight cycles of that word's transfer, and then raises it again. That rise is
+the credit for the sender's next block. For example,
 a block whose last comes with payload word 300 is discarded, the credit
 falls for four cycles, and the sender's next block follows the rise. A block
 cut short by a header in mid-block gets no such pulse, because the header

@@ -11,11 +11,17 @@ set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} { fail_stage "no scan_en net" }
 
 # DFFHQNxN_ASAP7_75t_V becomes SDFHxN_ASAP7_75t_V. SDFHx1 has QN alone, like the flops it replaces, so no
-# connection changes polarity. The reset synchronizers use flops with a clear and stay as they are.
+# connection changes polarity. The reset synchronizers stay off the chains: their first two flops have a clear,
+# and their last two, which make the assertion synchronous, are plain flops that we skip by name.
 set swapped 0
+set skipped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
+    if {[regexp {^u_(ring_)?reset_sync\.} [$inst getName]]} {
+        incr skipped
+        continue
+    }
     set twin [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
     if {$twin eq "NULL"} { fail_stage "no scan twin for $master" }
 
@@ -43,7 +49,8 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-puts "scan: $swapped flops swapped"
+puts "scan: $swapped flops swapped, $skipped reset synchronizer flops kept"
+if {$skipped != 4} { fail_stage "expected 4 plain reset synchronizer flops, found $skipped" }
 
 global_connect
 check_supplies

@@ -153,6 +153,7 @@ module qrd #(
   logic [1:0]  in_type;
   logic        in_kind;
   logic [15:0] in_tone;
+  logic [15:0] in_sequence;
   logic [8:0]  in_index;
   logic [63:0] in_data;
   logic        in_clamped;
@@ -160,6 +161,7 @@ module qrd #(
   logic        rx_ready;
   logic [1:0]  rx_type;
   logic [15:0] rx_tone;
+  logic [15:0] rx_sequence;
   logic [8:0]  rx_index;
   logic [63:0] rx_data;
   logic        peer_credit;
@@ -179,6 +181,7 @@ module qrd #(
     .in_type      (in_type),
     .in_kind      (in_kind),
     .in_tone      (in_tone),
+    .in_sequence  (in_sequence),
     .in_index     (in_index),
     .in_data      (in_data),
     .in_clamped   (in_clamped)
@@ -198,6 +201,7 @@ module qrd #(
     .rx_ready      (rx_ready),
     .rx_type       (rx_type),
     .rx_tone       (rx_tone),
+    .rx_sequence   (rx_sequence),
     .rx_index      (rx_index),
     .rx_data       (rx_data)
   );
@@ -226,11 +230,13 @@ module qrd #(
   logic        load_begin;
   logic        load_slot;
   logic [15:0] load_tone;
+  logic [15:0] load_sequence;
   logic        load_commit;
   logic        load_abort;
   logic        peer_free;
   logic        peer_begin;
   logic [15:0] peer_tone;
+  logic [15:0] peer_sequence;
   logic        peer_commit;
   logic        peer_abort;
   logic        store_open;
@@ -253,11 +259,13 @@ module qrd #(
   logic        out_command_valid;
   logic [1:0]  out_command_kind;
   logic [15:0] out_command_tone;
+  logic [15:0] out_command_sequence;
   logic        out_command_ready;
   logic        out_command_done;
   logic        forward_valid;
   logic [1:0]  forward_pair;
   logic [15:0] forward_tone;
+  logic [15:0] forward_sequence;
   logic        forward_done;
 
   qrd_port_in u_port_in (
@@ -268,12 +276,14 @@ module qrd #(
     .in_type             (in_type),
     .in_kind             (in_kind),
     .in_tone             (in_tone),
+    .in_sequence         (in_sequence),
     .in_index            (in_index),
     .in_data             (in_data),
     .rx_valid            (rx_valid),
     .rx_ready            (rx_ready),
     .rx_type             (rx_type),
     .rx_tone             (rx_tone),
+    .rx_sequence         (rx_sequence),
     .rx_index            (rx_index),
     .rx_data             (rx_data),
     .slot_free_valid     (slot_free_valid),
@@ -281,11 +291,13 @@ module qrd #(
     .load_begin          (load_begin),
     .load_slot           (load_slot),
     .load_tone           (load_tone),
+    .load_sequence       (load_sequence),
     .load_commit         (load_commit),
     .load_abort          (load_abort),
     .peer_free           (peer_free),
     .peer_begin          (peer_begin),
     .peer_tone           (peer_tone),
+    .peer_sequence       (peer_sequence),
     .peer_commit         (peer_commit),
     .peer_abort          (peer_abort),
     .store_open          (store_open),
@@ -316,56 +328,60 @@ module qrd #(
   assign write_pair[3] = PAIR_P;
 
   qrd_seq u_seq (
-    .clk                (clk),
-    .rst_sync_n         (rst_sync_n),
-    .cfg_enable         (cfg_enable),
-    .cfg_merge          (cfg_merge),
-    .cfg_forward        (cfg_forward),
-    .cfg_vectors        (cfg_vectors),
-    .slot_free_valid    (slot_free_valid),
-    .slot_free          (slot_free),
-    .load_begin         (load_begin),
-    .load_slot          (load_slot),
-    .load_tone          (load_tone),
-    .load_commit        (load_commit),
-    .load_abort         (load_abort),
-    .peer_free          (peer_free),
-    .peer_credit        (peer_credit),
-    .peer_begin         (peer_begin),
-    .peer_tone          (peer_tone),
-    .peer_commit        (peer_commit),
-    .peer_abort         (peer_abort),
-    .store_open         (store_open),
-    .store_tone         (store_tone),
-    .vector_room        (vector_room),
-    .vector_hold        (vector_hold),
-    .vector_commit      (vector_commit),
-    .vector_abort       (vector_abort),
-    .vector_begin       (vector_begin),
-    .vector_dropped     (vector_dropped),
-    .vector_dropped_tone(vector_dropped_tone),
-    .error_room         (error_room),
-    .step_start         (step_start),
-    .step_kind          (step_kind),
-    .step_slot          (step_slot),
-    .step_busy          (step_busy),
-    .step_done          (step_done),
-    .solve_start        (solve_start),
-    .solve_done         (solve_done),
-    .out_command_valid  (out_command_valid),
-    .out_command_kind   (out_command_kind),
-    .out_command_tone   (out_command_tone),
-    .out_command_ready  (out_command_ready),
-    .out_command_done   (out_command_done),
-    .forward_valid      (forward_valid),
-    .forward_pair       (forward_pair),
-    .forward_tone       (forward_tone),
-    .forward_done       (forward_done),
-    .evt_tone_mismatch  (evt_tone_mismatch),
-    .evt_vector_dropped (evt_vector_dropped),
-    .busy               (busy),
-    .tone_done_pulse    (tone_done_pulse),
-    .tone_done_number   (tone_done_number)
+    .clk                 (clk),
+    .rst_sync_n          (rst_sync_n),
+    .cfg_enable          (cfg_enable),
+    .cfg_merge           (cfg_merge),
+    .cfg_forward         (cfg_forward),
+    .cfg_vectors         (cfg_vectors),
+    .slot_free_valid     (slot_free_valid),
+    .slot_free           (slot_free),
+    .load_begin          (load_begin),
+    .load_slot           (load_slot),
+    .load_tone           (load_tone),
+    .load_sequence       (load_sequence),
+    .load_commit         (load_commit),
+    .load_abort          (load_abort),
+    .peer_free           (peer_free),
+    .peer_credit         (peer_credit),
+    .peer_begin          (peer_begin),
+    .peer_tone           (peer_tone),
+    .peer_sequence       (peer_sequence),
+    .peer_commit         (peer_commit),
+    .peer_abort          (peer_abort),
+    .store_open          (store_open),
+    .store_tone          (store_tone),
+    .vector_room         (vector_room),
+    .vector_hold         (vector_hold),
+    .vector_commit       (vector_commit),
+    .vector_abort        (vector_abort),
+    .vector_begin        (vector_begin),
+    .vector_dropped      (vector_dropped),
+    .vector_dropped_tone (vector_dropped_tone),
+    .error_room          (error_room),
+    .step_start          (step_start),
+    .step_kind           (step_kind),
+    .step_slot           (step_slot),
+    .step_busy           (step_busy),
+    .step_done           (step_done),
+    .solve_start         (solve_start),
+    .solve_done          (solve_done),
+    .out_command_valid   (out_command_valid),
+    .out_command_kind    (out_command_kind),
+    .out_command_tone    (out_command_tone),
+    .out_command_sequence(out_command_sequence),
+    .out_command_ready   (out_command_ready),
+    .out_command_done    (out_command_done),
+    .forward_valid       (forward_valid),
+    .forward_pair        (forward_pair),
+    .forward_tone        (forward_tone),
+    .forward_sequence    (forward_sequence),
+    .forward_done        (forward_done),
+    .evt_tone_mismatch   (evt_tone_mismatch),
+    .evt_vector_dropped  (evt_vector_dropped),
+    .busy                (busy),
+    .tone_done_pulse     (tone_done_pulse),
+    .tone_done_number    (tone_done_number)
   );
 
   // Generation cell, step engine and rotation array
@@ -673,11 +689,12 @@ module qrd #(
   logic [9:0]  output_count;
 
   always_comb begin
-    output_header = {HEADER_MARKER, KIND_FINISHED, 8'd0, out_command_tone};
+    output_header = {HEADER_MARKER, out_command_sequence, KIND_FINISHED, 8'd0, out_command_tone};
     output_base   = '0;
     output_count  = 10'(FINISHED_WORDS);
     if (out_command_kind != 2'd0) begin
-      output_header = {HEADER_MARKER, KIND_RESULTS, out_command_kind == 2'd2 ? FLAG_ERROR : 8'd0, out_command_tone};
+      output_header = {HEADER_MARKER, out_command_sequence, KIND_RESULTS, out_command_kind == 2'd2 ? FLAG_ERROR : 8'd0,
+                       out_command_tone};
       output_base   = F_RESULT_BASE;
       output_count  = 10'd8;
     end
@@ -750,7 +767,7 @@ module qrd #(
     .rst_sync_n  (rst_sync_n),
     .scan_en     (scan_en),
     .start       (tx_start),
-    .start_header({HEADER_MARKER, KIND_LINK, 8'd0, forward_tone}),
+    .start_header({HEADER_MARKER, forward_sequence, KIND_LINK, 8'd0, forward_tone}),
     .start_pair  (forward_pair),
     .start_base  (9'd0),
     .start_count (10'd512),

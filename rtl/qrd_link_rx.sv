@@ -21,14 +21,16 @@ module qrd_link_rx (
   input  logic        rx_ready,
   output logic [1:0]  rx_type,
   output logic [15:0] rx_tone,
+  output logic [15:0] rx_sequence,
   output logic [8:0]  rx_index,
   output logic [63:0] rx_data
 );
 
-  localparam int          DEPTH      = 4;
-  localparam logic [31:0] MARKER     = 32'h8000_8000;
-  localparam logic [7:0]  KIND_LINK  = 8'h05;
-  localparam logic [8:0]  INDEX_LAST = 9'd511;
+  localparam int          DEPTH       = 4;
+  localparam logic [15:0] MARKER      = 16'h8000;
+  localparam logic [7:0]  KIND_LINK   = 8'h05;
+  localparam logic [8:0]  INDEX_LAST  = 9'd511;
+  localparam logic [2:0]  PAUSE_COUNT = 3'd4;
 
   localparam logic [1:0] TYPE_HEADER  = 2'd0;
   localparam logic [1:0] TYPE_DATA    = 2'd1;
@@ -42,17 +44,27 @@ module qrd_link_rx (
     PARSE_END
   } parse_state_t;
 
-  // Credit
+  // Credit. The sender counts a block as sent once its last word has gone, so after we discard
+  // a block at a word with last we hold the credit low for four cycles, and the rise that
+  // follows pays for the sender's next block.
   logic       credit_q;
   logic [1:0] credit_age_q;
+  logic [2:0] pause_q;
+  logic       discard_last;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       credit_q     <= 1'b0;
       credit_age_q <= '0;
+      pause_q      <= '0;
     end else begin
-      credit_q     <= rx_buffer_free;
+      credit_q     <= rx_buffer_free & (pause_q == '0);
       credit_age_q <= {credit_age_q[0], credit_q};
+      if (discard_last) begin
+        pause_q <= PAUSE_COUNT;
+      end else if (pause_q != '0) begin
+        pause_q <= pause_q - 3'd1;
+      end
     end
   end
 
@@ -82,12 +94,12 @@ module qrd_link_rx (
   assign push = pin_valid_q & pin_ready_q;
 
   // The header checks are made on the pin register and kept with the word, so the parser does
-  // not compare 32 bits after the buffer's read multiplexer.
+  // not compare 24 bits after the buffer's read multiplexer.
   logic        pin_marker;
   logic        pin_header_good;
   logic [66:0] pin_entry;
 
-  assign pin_marker      = pin_word_q[63:32] == MARKER;
+  assign pin_marker      = pin_word_q[63:48] == MARKER;
   assign pin_header_good = pin_marker & (pin_word_q[31:24] == KIND_LINK);
   assign pin_entry       = {pin_header_good, pin_marker, pin_word_q};
 
@@ -169,6 +181,8 @@ module qrd_link_rx (
   parse_state_t state_next;
   logic [15:0]  tone_q;
   logic [15:0]  tone_next;
+  logic [15:0]  sequence_q;
+  logic [15:0]  sequence_next;
   logic [8:0]   index_q;
   logic [8:0]   index_next;
   logic         event_free;
@@ -184,12 +198,14 @@ module qrd_link_rx (
   assign event_free = ~event_valid_q | rx_ready;
 
   always_comb begin
-    state_next = state_q;
-    tone_next  = tone_q;
-    index_next = index_q;
-    pop        = 1'b0;
-    emit       = 1'b0;
-    emit_type  = TYPE_DATA;
+    state_next    = state_q;
+    tone_next     = tone_q;
+    sequence_next = sequence_q;
+    index_next    = index_q;
+    pop           = 1'b0;
+    emit          = 1'b0;
+    emit_type     = TYPE_DATA;
+    discard_last  = 1'b0;
 
     if (event_free) begin
       unique case (state_q)
@@ -197,14 +213,16 @@ module qrd_link_rx (
           if (head_valid) begin
             pop = 1'b1;
             if (head_marker & head_last) begin
-              emit      = 1'b1;
-              emit_type = TYPE_END_BAD;
+              emit         = 1'b1;
+              emit_type    = TYPE_END_BAD;
+              discard_last = 1'b1;
             end else if (header_good) begin
-              emit       = 1'b1;
-              emit_type  = TYPE_HEADER;
-              tone_next  = head_data[15:0];
-              index_next = '0;
-              state_next = PARSE_DATA;
+              emit          = 1'b1;
+              emit_type     = TYPE_HEADER;
+              tone_next     = head_data[15:0];
+              sequence_next = head_data[47:32];
+              index_next    = '0;
+              state_next    = PARSE_DATA;
             end else if (head_marker) begin
               state_next = PARSE_DISCARD;
             end
@@ -220,9 +238,10 @@ module qrd_link_rx (
               emit_type  = TYPE_END_BAD;
               state_next = PARSE_IDLE;
             end else if (head_last & (index_q != INDEX_LAST)) begin
-              pop        = 1'b1;
-              emit_type  = TYPE_END_BAD;
-              state_next = PARSE_IDLE;
+              pop          = 1'b1;
+              emit_type    = TYPE_END_BAD;
+              state_next   = PARSE_IDLE;
+              discard_last = 1'b1;
             end else if (head_last) begin
               pop        = 1'b1;
               state_next = PARSE_END;
@@ -245,9 +264,10 @@ module qrd_link_rx (
             end else begin
               pop = 1'b1;
               if (head_last) begin
-                emit       = 1'b1;
-                emit_type  = TYPE_END_BAD;
-                state_next = PARSE_IDLE;
+                emit         = 1'b1;
+                emit_type    = TYPE_END_BAD;
+                state_next   = PARSE_IDLE;
+                discard_last = 1'b1;
               end
             end
           end
@@ -270,14 +290,16 @@ module qrd_link_rx (
     if (!rst_sync_n) begin
       state_q       <= PARSE_IDLE;
       tone_q        <= '0;
+      sequence_q    <= '0;
       index_q       <= '0;
       event_valid_q <= 1'b0;
       event_type_q  <= TYPE_HEADER;
       event_index_q <= '0;
     end else begin
-      state_q <= state_next;
-      tone_q  <= tone_next;
-      index_q <= index_next;
+      state_q    <= state_next;
+      tone_q     <= tone_next;
+      sequence_q <= sequence_next;
+      index_q    <= index_next;
       if (event_free) begin
         event_valid_q <= emit;
         event_type_q  <= emit_type;
@@ -302,10 +324,11 @@ module qrd_link_rx (
     end
   end
 
-  assign rx_valid = event_valid_q;
-  assign rx_type  = event_type_q;
-  assign rx_tone  = tone_q;
-  assign rx_index = event_index_q;
-  assign rx_data  = event_data_q;
+  assign rx_valid    = event_valid_q;
+  assign rx_type     = event_type_q;
+  assign rx_tone     = tone_q;
+  assign rx_sequence = sequence_q;
+  assign rx_index    = event_index_q;
+  assign rx_data     = event_data_q;
 
 endmodule

@@ -8,7 +8,7 @@ package qrd_pkg;
   localparam logic [1:0] PAIR_F  = 2'd3;
 
   // header word
-  localparam logic [31:0] HEADER_MARKER = 32'h8000_8000;
+  localparam logic [15:0] HEADER_MARKER = 16'h8000;
   localparam logic [7:0]  KIND_FINISHED = 8'h03;
   localparam logic [7:0]  KIND_RESULTS  = 8'h04;
   localparam logic [7:0]  KIND_LINK     = 8'h05;

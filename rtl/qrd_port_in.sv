@@ -11,6 +11,7 @@ module qrd_port_in (
   input  logic [1:0]  in_type,
   input  logic        in_kind,
   input  logic [15:0] in_tone,
+  input  logic [15:0] in_sequence,
   input  logic [8:0]  in_index,
   input  logic [63:0] in_data,
 
@@ -19,6 +20,7 @@ module qrd_port_in (
   output logic        rx_ready,
   input  logic [1:0]  rx_type,
   input  logic [15:0] rx_tone,
+  input  logic [15:0] rx_sequence,
   input  logic [8:0]  rx_index,
   input  logic [63:0] rx_data,
 
@@ -28,11 +30,13 @@ module qrd_port_in (
   output logic        load_begin,
   output logic        load_slot,
   output logic [15:0] load_tone,
+  output logic [15:0] load_sequence,
   output logic        load_commit,
   output logic        load_abort,
   input  logic        peer_free,
   output logic        peer_begin,
   output logic [15:0] peer_tone,
+  output logic [15:0] peer_sequence,
   output logic        peer_commit,
   output logic        peer_abort,
   input  logic        store_open,
@@ -75,6 +79,7 @@ module qrd_port_in (
   take_t       stream_state_q;
   logic        stream_slot_q;
   logic [15:0] stream_tone_q;
+  logic [15:0] stream_sequence_q;
   logic        stream_pending_q;
   logic [1:0]  stream_pair_q;
   logic        stream_bank_q;
@@ -119,6 +124,7 @@ module qrd_port_in (
       stream_state_q       <= TAKE_IDLE;
       stream_slot_q        <= 1'b0;
       stream_tone_q        <= '0;
+      stream_sequence_q    <= '0;
       stream_pending_q     <= 1'b0;
       stream_settle_q      <= '0;
       load_begin           <= 1'b0;
@@ -150,7 +156,8 @@ module qrd_port_in (
       if (stream_accept) begin
         case (in_type)
           EVENT_HEADER: begin
-            stream_tone_q <= in_tone;
+            stream_tone_q     <= in_tone;
+            stream_sequence_q <= in_sequence;
             if (!in_kind) begin
               stream_state_q <= TAKE_ROWS;
               stream_slot_q  <= slot_free;
@@ -206,6 +213,7 @@ module qrd_port_in (
 
   assign load_slot            = stream_slot_q;
   assign load_tone            = stream_tone_q;
+  assign load_sequence        = stream_sequence_q;
   assign stream_write_valid   = stream_pending_q;
   assign stream_write_pair    = stream_pair_q;
   assign stream_write_bank    = stream_bank_q;
@@ -230,6 +238,7 @@ module qrd_port_in (
       link_pending_q     <= 1'b0;
       peer_begin         <= 1'b0;
       peer_tone          <= '0;
+      peer_sequence      <= '0;
       peer_commit        <= 1'b0;
       peer_abort         <= 1'b0;
       evt_link_malformed <= 1'b0;
@@ -247,6 +256,7 @@ module qrd_port_in (
             link_taking_q <= 1'b1;
             peer_begin    <= 1'b1;
             peer_tone     <= rx_tone;
+            peer_sequence <= rx_sequence;
           end
           EVENT_DATA: begin
             link_pending_q <= link_taking_q;

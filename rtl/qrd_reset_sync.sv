@@ -1,4 +1,5 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: the output falls on the second clock edge after the pin falls and rises on
+// the fourth after it rises, so it only ever changes just after an edge
 module qrd_reset_sync (
   input  logic clk,
   input  logic scan_mode,
@@ -7,6 +8,7 @@ module qrd_reset_sync (
 );
 
   logic [1:0] stage_q;
+  logic [1:0] assert_q;
 
   // These are the only flops with an asynchronous clear, and they stay off the scan chains.
   always_ff @(posedge clk or negedge reset_in_n) begin
@@ -15,6 +17,12 @@ module qrd_reset_sync (
     end else begin
       stage_q <= {stage_q[0], 1'b1};
     end
+  end
+
+  // The pin's fall reaches stage_q[1] in mid-cycle, so the first of these flops can go
+  // metastable and gets a full cycle to settle. They stay off the scan chains as well.
+  always_ff @(posedge clk) begin
+    assert_q <= {assert_q[0], stage_q[1]};
   end
 
   // In scan mode the pin drives the domain's reset directly, so the tester controls it. The
@@ -30,7 +38,7 @@ module qrd_reset_sync (
   AO22x2_ASAP7_75t_L u_select (
     .A1 (reset_in_n),
     .A2 (scan_mode),
-    .B1 (stage_q[1]),
+    .B1 (assert_q[1]),
     .B2 (scan_mode_n),
     .Y  (reset_sync_n)
   );

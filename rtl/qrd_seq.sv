@@ -20,6 +20,7 @@ module qrd_seq (
   input  logic        load_begin,
   input  logic        load_slot,
   input  logic [15:0] load_tone,
+  input  logic [15:0] load_sequence,
   input  logic        load_commit,
   input  logic        load_abort,
 
@@ -28,6 +29,7 @@ module qrd_seq (
   output logic        peer_credit,
   input  logic        peer_begin,
   input  logic [15:0] peer_tone,
+  input  logic [15:0] peer_sequence,
   input  logic        peer_commit,
   input  logic        peer_abort,
 
@@ -58,6 +60,7 @@ module qrd_seq (
   output logic        out_command_valid,
   output logic [1:0]  out_command_kind,
   output logic [15:0] out_command_tone,
+  output logic [15:0] out_command_sequence,
   input  logic        out_command_ready,
   input  logic        out_command_done,
 
@@ -65,6 +68,7 @@ module qrd_seq (
   output logic        forward_valid,
   output logic [1:0]  forward_pair,
   output logic [15:0] forward_tone,
+  output logic [15:0] forward_sequence,
   input  logic        forward_done,
 
   // status
@@ -105,6 +109,7 @@ module qrd_seq (
   // Slots
   slot_state_t slot_state_q [2];
   logic [15:0] slot_tone_q [2];
+  logic [15:0] slot_sequence_q [2];
   logic        slot_merge_q [2];
   logic        slot_forward_q [2];
   logic [2:0]  slot_vectors_q [2];
@@ -113,8 +118,10 @@ module qrd_seq (
   // P and the finished-row store
   peer_state_t peer_state_q;
   logic [15:0] peer_tone_q;
+  logic [15:0] peer_sequence_q;
   logic        store_open_q;
   logic [15:0] store_tone_q;
+  logic [15:0] store_sequence_q;
   logic [2:0]  store_vectors_q;
   logic [2:0]  taken_q;
   logic [2:0]  solved_q;
@@ -143,7 +150,9 @@ module qrd_seq (
   logic        pick_finish;
   logic        oldest_waiting;
   logic        waiting_valid;
-  logic [15:0] distance;
+  logic        merge_match_q [2];
+  logic        drop_local_q [2];
+  logic        drop_peer_q [2];
   logic        peer_match;
   logic        drop_local;
   logic        drop_peer;
@@ -177,10 +186,35 @@ module qrd_seq (
   assign waiting_valid = finish_ready[oldest_waiting]
                          && (finish_ready[older_q] || slot_state_q[older_q] == SLOT_FREE
                              || slot_state_q[older_q] == SLOT_FORWARDING);
-  assign distance = peer_tone_q - slot_tone_q[oldest_waiting];
-  assign peer_match = distance == 16'd0;
-  assign drop_local = peer_state_q == PEER_FULL && distance != 16'd0 && !distance[15];
-  assign drop_peer = peer_state_q == PEER_FULL && distance[15];
+
+  // Merge check against each slot. We register it because P and a waiting slot have both held
+  // their numbers for hundreds of cycles by the time it is used, which takes the 16-bit
+  // subtract out of the dispatch path.
+  for (genvar s = 0; s < 2; s++) begin : g_check
+    logic [15:0] distance;
+    logic        sequence_equal;
+    logic        tone_equal;
+
+    assign distance = peer_sequence_q - slot_sequence_q[s];
+    assign sequence_equal = distance == 16'd0;
+    assign tone_equal = peer_tone_q == slot_tone_q[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        merge_match_q[s] <= 1'b0;
+        drop_local_q[s]  <= 1'b0;
+        drop_peer_q[s]   <= 1'b0;
+      end else begin
+        merge_match_q[s] <= sequence_equal && tone_equal;
+        drop_local_q[s]  <= !distance[15] && !(sequence_equal && tone_equal);
+        drop_peer_q[s]   <= (distance[15] || sequence_equal) && !(sequence_equal && tone_equal);
+      end
+    end
+  end
+
+  assign peer_match = merge_match_q[oldest_waiting];
+  assign drop_local = peer_state_q == PEER_FULL && drop_local_q[oldest_waiting];
+  assign drop_peer = peer_state_q == PEER_FULL && drop_peer_q[oldest_waiting];
   assign pick_finish = waiting_valid && !store_open_q
                        && (!slot_merge_q[oldest_waiting] || (peer_state_q == PEER_FULL && peer_match));
 
@@ -227,20 +261,22 @@ module qrd_seq (
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        slot_state_q[s]   <= SLOT_FREE;
-        slot_tone_q[s]    <= '0;
-        slot_merge_q[s]   <= 1'b0;
-        slot_forward_q[s] <= 1'b0;
-        slot_vectors_q[s] <= '0;
+        slot_state_q[s]    <= SLOT_FREE;
+        slot_tone_q[s]     <= '0;
+        slot_sequence_q[s] <= '0;
+        slot_merge_q[s]    <= 1'b0;
+        slot_forward_q[s]  <= 1'b0;
+        slot_vectors_q[s]  <= '0;
       end else begin
         case (slot_state_q[s])
           SLOT_FREE: begin
             if (load_begin && load_slot == 1'(s)) begin
-              slot_state_q[s]   <= SLOT_LOADING;
-              slot_tone_q[s]    <= load_tone;
-              slot_merge_q[s]   <= cfg_merge;
-              slot_forward_q[s] <= cfg_forward;
-              slot_vectors_q[s] <= cfg_vectors;
+              slot_state_q[s]    <= SLOT_LOADING;
+              slot_tone_q[s]     <= load_tone;
+              slot_sequence_q[s] <= load_sequence;
+              slot_merge_q[s]    <= cfg_merge;
+              slot_forward_q[s]  <= cfg_forward;
+              slot_vectors_q[s]  <= cfg_vectors;
             end
           end
           SLOT_LOADING: begin
@@ -306,14 +342,16 @@ module qrd_seq (
   // P
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      peer_state_q <= PEER_FREE;
-      peer_tone_q  <= '0;
+      peer_state_q    <= PEER_FREE;
+      peer_tone_q     <= '0;
+      peer_sequence_q <= '0;
     end else begin
       case (peer_state_q)
         PEER_FREE: begin
           if (peer_begin) begin
-            peer_state_q <= PEER_RECEIVING;
-            peer_tone_q  <= peer_tone;
+            peer_state_q    <= PEER_RECEIVING;
+            peer_tone_q     <= peer_tone;
+            peer_sequence_q <= peer_sequence;
           end
         end
         PEER_RECEIVING: begin
@@ -344,19 +382,22 @@ module qrd_seq (
 
   // Forwarded block: the residual in P, or the local rows of a tone with the merge off
   always_comb begin
-    forward_valid = 1'b0;
-    forward_pair  = PAIR_P;
-    forward_tone  = peer_tone_q;
+    forward_valid    = 1'b0;
+    forward_pair     = PAIR_P;
+    forward_tone     = peer_tone_q;
+    forward_sequence = peer_sequence_q;
     if (peer_state_q == PEER_FORWARDING) begin
       forward_valid = 1'b1;
     end else if (slot_state_q[0] == SLOT_FORWARDING) begin
-      forward_valid = 1'b1;
-      forward_pair  = PAIR_LA;
-      forward_tone  = slot_tone_q[0];
+      forward_valid    = 1'b1;
+      forward_pair     = PAIR_LA;
+      forward_tone     = slot_tone_q[0];
+      forward_sequence = slot_sequence_q[0];
     end else if (slot_state_q[1] == SLOT_FORWARDING) begin
-      forward_valid = 1'b1;
-      forward_pair  = PAIR_LB;
-      forward_tone  = slot_tone_q[1];
+      forward_valid    = 1'b1;
+      forward_pair     = PAIR_LB;
+      forward_tone     = slot_tone_q[1];
+      forward_sequence = slot_sequence_q[1];
     end
   end
 
@@ -369,25 +410,27 @@ module qrd_seq (
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      store_open_q    <= 1'b0;
-      store_tone_q    <= '0;
-      store_vectors_q <= '0;
-      taken_q         <= '0;
-      solved_q        <= '0;
-      rows_ready_q    <= 1'b0;
-      rows_sent_q     <= 1'b0;
-      vector_busy_q   <= 1'b0;
-      results_ready_q <= 1'b0;
-      solving_q       <= 1'b0;
+      store_open_q     <= 1'b0;
+      store_tone_q     <= '0;
+      store_sequence_q <= '0;
+      store_vectors_q  <= '0;
+      taken_q          <= '0;
+      solved_q         <= '0;
+      rows_ready_q     <= 1'b0;
+      rows_sent_q      <= 1'b0;
+      vector_busy_q    <= 1'b0;
+      results_ready_q  <= 1'b0;
+      solving_q        <= 1'b0;
     end else begin
       if (finish_step_start) begin
-        store_open_q    <= 1'b1;
-        store_tone_q    <= slot_tone_q[step_slot];
-        store_vectors_q <= slot_vectors_q[step_slot];
-        taken_q         <= '0;
-        solved_q        <= '0;
-        rows_ready_q    <= 1'b0;
-        rows_sent_q     <= 1'b0;
+        store_open_q     <= 1'b1;
+        store_tone_q     <= slot_tone_q[step_slot];
+        store_sequence_q <= slot_sequence_q[step_slot];
+        store_vectors_q  <= slot_vectors_q[step_slot];
+        taken_q          <= '0;
+        solved_q         <= '0;
+        rows_ready_q     <= 1'b0;
+        rows_sent_q      <= 1'b0;
       end else if (store_release) begin
         store_open_q <= 1'b0;
       end
@@ -477,9 +520,10 @@ module qrd_seq (
   logic [15:0] out_tone_q;
 
   always_comb begin
-    out_command_valid = 1'b0;
-    out_command_kind  = out_kind_q;
-    out_command_tone  = out_tone_q;
+    out_command_valid    = 1'b0;
+    out_command_kind     = out_kind_q;
+    out_command_tone     = out_tone_q;
+    out_command_sequence = store_sequence_q;
     if (!out_busy_q && out_command_ready) begin
       if (rows_ready_q && !rows_sent_q && store_open_q) begin
         out_command_valid = 1'b1;
@@ -490,9 +534,10 @@ module qrd_seq (
         out_command_kind  = OUT_RESULTS;
         out_command_tone  = store_tone_q;
       end else if (error_count_q != '0) begin
-        out_command_valid = 1'b1;
-        out_command_kind  = OUT_ERROR;
-        out_command_tone  = error_tone_q[error_read_q];
+        out_command_valid    = 1'b1;
+        out_command_kind     = OUT_ERROR;
+        out_command_tone     = error_tone_q[error_read_q];
+        out_command_sequence = '0;
       end
     end
   end

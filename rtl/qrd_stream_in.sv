@@ -24,13 +24,14 @@ module qrd_stream_in (
   output logic [1:0]  in_type,
   output logic        in_kind,
   output logic [15:0] in_tone,
+  output logic [15:0] in_sequence,
   output logic [8:0]  in_index,
   output logic [63:0] in_data,
   output logic        in_clamped
 );
 
   localparam int          DEPTH       = 4;
-  localparam logic [31:0] MARKER      = 32'h8000_8000;
+  localparam logic [15:0] MARKER      = 16'h8000;
   localparam logic [7:0]  KIND_ROWS   = 8'h01;
   localparam logic [7:0]  KIND_VECTOR = 8'h02;
   localparam logic [8:0]  LAST_ROWS   = 9'd511;
@@ -72,12 +73,12 @@ module qrd_stream_in (
   assign push = pin_valid_q & pin_ready_q;
 
   // The header check is made on the pin register and kept with the word, so the parser does not
-  // compare 32 bits after the buffer's read multiplexer.
+  // compare 24 bits after the buffer's read multiplexer.
   logic        pin_header_good;
   logic [3:0]  pin_field_low;
   logic [70:0] pin_entry;
 
-  assign pin_header_good = (pin_word_q[63:32] == MARKER)
+  assign pin_header_good = (pin_word_q[63:48] == MARKER)
                          & ((pin_word_q[31:24] == KIND_ROWS & ~pin_word_q[65])
                           | (pin_word_q[31:24] == KIND_VECTOR & pin_word_q[65]));
 
@@ -177,6 +178,8 @@ module qrd_stream_in (
   logic         kind_next;
   logic [15:0]  tone_q;
   logic [15:0]  tone_next;
+  logic [15:0]  sequence_q;
+  logic [15:0]  sequence_next;
   logic [8:0]   index_q;
   logic [8:0]   index_next;
   logic [8:0]   index_last;
@@ -195,13 +198,14 @@ module qrd_stream_in (
   assign index_last = kind_q ? LAST_VECTOR : LAST_ROWS;
 
   always_comb begin
-    state_next = state_q;
-    kind_next  = kind_q;
-    tone_next  = tone_q;
-    index_next = index_q;
-    pop        = 1'b0;
-    emit       = 1'b0;
-    emit_type  = TYPE_DATA;
+    state_next    = state_q;
+    kind_next     = kind_q;
+    tone_next     = tone_q;
+    sequence_next = sequence_q;
+    index_next    = index_q;
+    pop           = 1'b0;
+    emit          = 1'b0;
+    emit_type     = TYPE_DATA;
 
     if (event_free) begin
       unique case (state_q)
@@ -212,12 +216,13 @@ module qrd_stream_in (
               emit      = 1'b1;
               emit_type = TYPE_END_BAD;
             end else if (header_good) begin
-              emit       = 1'b1;
-              emit_type  = TYPE_HEADER;
-              kind_next  = head_user;
-              tone_next  = head_data[15:0];
-              index_next = '0;
-              state_next = PARSE_DATA;
+              emit          = 1'b1;
+              emit_type     = TYPE_HEADER;
+              kind_next     = head_user;
+              tone_next     = head_data[15:0];
+              sequence_next = head_data[47:32];
+              index_next    = '0;
+              state_next    = PARSE_DATA;
             end else begin
               state_next = PARSE_DISCARD;
             end
@@ -270,17 +275,19 @@ module qrd_stream_in (
       state_q       <= PARSE_HEADER;
       kind_q        <= 1'b0;
       tone_q        <= '0;
+      sequence_q    <= '0;
       index_q       <= '0;
       event_valid_q <= 1'b0;
       clamped_q     <= 1'b0;
       event_type_q  <= TYPE_HEADER;
       event_index_q <= '0;
     end else begin
-      state_q <= state_next;
-      kind_q  <= kind_next;
-      tone_q  <= tone_next;
-      index_q <= index_next;
-      clamped_q <= event_free & emit & (emit_type == TYPE_DATA) & (|head_field_low);
+      state_q    <= state_next;
+      kind_q     <= kind_next;
+      tone_q     <= tone_next;
+      sequence_q <= sequence_next;
+      index_q    <= index_next;
+      clamped_q  <= event_free & emit & (emit_type == TYPE_DATA) & (|head_field_low);
       if (event_free) begin
         event_valid_q <= emit;
         event_type_q  <= emit_type;
@@ -307,12 +314,13 @@ module qrd_stream_in (
     end
   end
 
-  assign in_valid   = event_valid_q;
-  assign in_type    = event_type_q;
-  assign in_kind    = kind_q;
-  assign in_tone    = tone_q;
-  assign in_index   = event_index_q;
-  assign in_data    = event_data_q;
-  assign in_clamped = clamped_q;
+  assign in_valid    = event_valid_q;
+  assign in_type     = event_type_q;
+  assign in_kind     = kind_q;
+  assign in_tone     = tone_q;
+  assign in_sequence = sequence_q;
+  assign in_index    = event_index_q;
+  assign in_data     = event_data_q;
+  assign in_clamped  = clamped_q;
 
 endmodule

@@ -52,7 +52,7 @@ reason = "lockup latch where a chain passes from the compute clock's flops to th
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own two-stage synchronizer"
+reason = "each reset pin clears the first two flops of its own synchronizer, which release on the clock, and two plain flops after them make the assertion synchronous as well"
 
 [[crossing]]
 scheme = "other"
@@ -68,7 +68,7 @@ reason = "four-phase handshake between the ring hop and the registers, each side
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_sync.stage_q"]
+from = ["u_reset_sync.assert_q"]
 reason = "the compute domain's synchronized reset, which the ring hop samples through a two-flop synchronizer to answer in-reset"
 
 [[crossing]]

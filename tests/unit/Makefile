@@ -1,4 +1,4 @@
-# Datapath unit tests: each bench replays vectors written by the bit-exact model
+# Unit tests: the datapath benches replay vectors written by the bit-exact model
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,9 +15,11 @@ rot_cell_SOURCES := $(ROOT)/rtl/qrd_rot_cell.sv
 phase_mul_SOURCES := $(ROOT)/rtl/qrd_phase_mul.sv
 gen_SOURCES := $(ROOT)/rtl/qrd_gen.sv $(ROOT)/rtl/qrd_rsqrt_rom.sv
 backsub_SOURCES := $(ROOT)/rtl/qrd_backsub.sv
+reset_sync_SOURCES := $(ROOT)/rtl/qrd_reset_sync.sv $(ROOT)/tests/bench/kit_cells.sv
 
-UNITS := rot_cell phase_mul gen backsub
-LINT_MODULES := qrd_rot_cell qrd_phase_mul qrd_gen qrd_backsub
+VECTOR_UNITS := rot_cell phase_mul gen backsub
+UNITS := $(VECTOR_UNITS) reset_sync
+LINT_MODULES := qrd_rot_cell qrd_phase_mul qrd_gen qrd_backsub qrd_reset_sync
 
 .PHONY: all lint vectors $(UNITS)
 
@@ -33,11 +35,14 @@ $(BUILD)/vectors.stamp: make_vectors.py $(ROOT)/model/qrd_arith.py
 lint:
 	for module in $(LINT_MODULES); do \
 	  $(VERILATOR) --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module $$module \
-	    $(rot_cell_SOURCES) $(phase_mul_SOURCES) $(gen_SOURCES) $(backsub_SOURCES) $(SUPPORT) || exit 1; \
+	    $(rot_cell_SOURCES) $(phase_mul_SOURCES) $(gen_SOURCES) $(backsub_SOURCES) $(reset_sync_SOURCES) \
+	    $(SUPPORT) || exit 1; \
 	done
 
-$(UNITS): %: $(BUILD)/vectors.stamp
-	mkdir -p $(BUILD)/$*
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $*_tb -Mdir $(BUILD)/$*/obj -o $*_tb \
-	  $*_tb.sv $($*_SOURCES) $(SUPPORT) > $(BUILD)/$*/build.log 2>&1 || (cat $(BUILD)/$*/build.log; exit 1)
-	cd $(BUILD) && ./$*/obj/$*_tb | tee $(BUILD)/$*/run.log | grep -E "PASS|FAIL|mismatch|Error"
+$(VECTOR_UNITS): $(BUILD)/vectors.stamp
+
+$(UNITS):
+	mkdir -p $(BUILD)/$@
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $@_tb -Mdir $(BUILD)/$@/obj -o $@_tb \
+	  $@_tb.sv $($@_SOURCES) $(SUPPORT) > $(BUILD)/$@/build.log 2>&1 || (cat $(BUILD)/$@/build.log; exit 1)
+	cd $(BUILD) && ./$@/obj/$@_tb | tee $(BUILD)/$@/run.log | grep -E "PASS|FAIL|mismatch|Error"
