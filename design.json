@@ -84,7 +84,10 @@
       "+test=arith",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=credit",
+      "+test=sequence",
+      "+test=vectors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,6 +26,7 @@ module link_receiver
     int          credit_age = 0;
 
     bit          in_reset = 0;
+    bit          stall = 0;
     int          hold_cycles = 20;
     int          ready_percent = 100;
     logic [31:0] random_state = 32'h0D0E_0F10;
@@ -77,10 +78,12 @@ module link_receiver
 
             // word taken
             if (valid && ready_q && !sender_reset) begin
+                // Payload words never carry the marker, so a marker inside a block is an error.
                 if (is_header(data)) begin
                     headers_seen++;
                     if (receiving && !abandoned)
-                        error($sformatf("header %h inside a block after %0d words", data, partial.size()));
+                        error($sformatf("payload word %0d of block %h carries the marker: %h", partial.size() - 1,
+                                        partial[0], data));
                     if (!granted)
                         error($sformatf("block %h started without a credit rise", data));
                     if (last)
@@ -146,7 +149,7 @@ module link_receiver
 
             // Like the engine's own receiver, ready rises no earlier than three
             // cycles after the credit, so a sender that was cut off has seen the rise.
-            if (!receiving && !(credit_q && credit_age >= 3))
+            if (stall || (!receiving && !(credit_q && credit_age >= 3)))
                 ready_q <= 1'b0;
             else if (ready_percent >= 100)
                 ready_q <= 1'b1;

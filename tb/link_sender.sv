@@ -76,11 +76,11 @@ module link_sender
         automatic bit rise;
         automatic bit present = !port_valid;
 
-        // word taken by the receiver
+        // A block counts as sent once its last word has gone, whether the receiver kept it or not.
         if (port_valid && ready && !in_reset && sending) begin
             position++;
             present = 1;
-            if (position == current.size()) begin
+            if (port_word[64] || position == current.size()) begin
                 sending = 0;
                 blocks_sent++;
                 current.delete();
@@ -105,7 +105,8 @@ module link_sender
             if (rise)
                 rises++;
 
-            // A rise that the credit takes back before it is used is gone.
+            // A rise is kept while there is nothing to send, and one that the
+            // credit takes back before it is used is gone.
             if (sending && rise) begin
                 position = 0;
                 restarts++;

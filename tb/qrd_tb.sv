@@ -10,7 +10,29 @@ module qrd_tb;
 
     // Port checks wait for the first reset, because a netlist starts from a random state.
     bit          reset_applied = 0;
-    wire         checks_held = !rst_n || !reset_applied;
+
+    // Edges since rst_n last changed, as seen at a rising edge of clk: 1 is the
+    // first edge after the change. The counts are updated after the edge, so
+    // every process that samples at the edge sees the same numbers.
+    int          low_edges = 0;
+    int          high_edges = 1000;
+    int          fall_edge;
+    int          rise_edge;
+
+    assign fall_edge = rst_n ? 0 : low_edges + 1;
+    assign rise_edge = rst_n ? high_edges + 1 : 0;
+
+    always @(posedge clk) begin
+        low_edges <= rst_n ? 0 : (low_edges < 1000 ? low_edges + 1 : 1000);
+        high_edges <= !rst_n ? 0 : (high_edges < 1000 ? high_edges + 1 : 1000);
+    end
+
+    // The domain is in reset from the third or fourth edge after the fall to the
+    // fourth or fifth after the rise, so a sample at the fifth edge after the fall
+    // and up to the fifth after the rise sees reset values. Protocol checks rest
+    // from the fourth edge after the fall to the sixth after the rise.
+    wire         compute_quiet = reset_applied && (fall_edge >= 5 || (rise_edge >= 1 && rise_edge <= 5));
+    wire         compute_reset_window = !reset_applied || fall_edge >= 4 || (rise_edge >= 1 && rise_edge <= 6);
     logic [63:0] s_axis_tdata;
     logic        s_axis_tvalid;
     logic        s_axis_tready;
@@ -97,7 +119,7 @@ module qrd_tb;
 
     axis_sink u_host_out (
         .clk          (clk),
-        .reset_active (checks_held),
+        .reset_active (compute_reset_window),
         .tdata        (m_axis_tdata),
         .tvalid       (m_axis_tvalid),
         .tready       (m_axis_tready),
@@ -116,7 +138,7 @@ module qrd_tb;
 
     link_receiver u_downstream (
         .clk          (clk),
-        .sender_reset (checks_held),
+        .sender_reset (compute_reset_window),
         .data         (dn_data),
         .valid        (dn_valid),
         .ready        (dn_ready),
@@ -280,12 +302,23 @@ module qrd_tb;
         end
     endtask
 
-    // A word of a case file. Header words take the tone number the test sends the case as.
+    // Sequence numbers run a fixed distance ahead of the tone numbers unless a
+    // test gives its own, so that every test keeps the order of its tones.
+    logic [15:0] sequence_offset = 16'h3C00;
+
+    function automatic logic [15:0] sequence_of(input logic [15:0] tone, input int sequence_number);
+        return sequence_number >= 0 ? 16'(sequence_number) : tone + sequence_offset;
+    endfunction
+
+    // A word of a case file. Header words take the tone and sequence numbers the test sends the case as.
     function automatic logic [63:0] case_word(input int number, input int file, input int index,
-                                              input bit header_word, input logic [15:0] tone);
+                                              input bit header_word, input logic [15:0] tone,
+                                              input int sequence_number = -1);
         automatic logic [63:0] word = case_words[number * FILE_STRIDE + FILE_OFFSET[file] + index];
-        if (header_word)
+        if (header_word) begin
             word[15:0] = tone;
+            word[47:32] = sequence_of(tone, sequence_number);
+        end
         return word;
     endfunction
 
@@ -297,6 +330,7 @@ module qrd_tb;
         int          first;
         int          length;
         logic [15:0] tone;
+        logic [15:0] sequence_number;
         logic        user;
     } block_t;
 
@@ -307,8 +341,8 @@ module qrd_tb;
 
     function automatic logic [63:0] block_word(input block_t block, input int index);
         if (block.file == F_ERROR)
-            return index == 0 ? {MARKER, KIND_RESULTS, 8'h01, block.tone} : 64'h0;
-        return case_word(block.number, block.file, block.first + index, index == 0, block.tone);
+            return index == 0 ? {MARKER, 16'h0000, KIND_RESULTS, 8'h01, block.tone} : 64'h0;
+        return case_word(block.number, block.file, block.first + index, index == 0, block.tone, block.sequence_number);
     endfunction
 
     function automatic string block_name(input block_t block);
@@ -324,11 +358,12 @@ module qrd_tb;
     int finished_target [int];
 
     function automatic void expect_tone(input int number, input logic [15:0] tone, input bit merge,
-                                        input bit forward, input int vectors);
+                                        input bit forward, input int vectors, input int sequence_number = -1);
         automatic block_t block;
         finished_target[int'(tone)] = finished_count(tone) + 1;
         block.number = number;
         block.tone = tone;
+        block.sequence_number = sequence_of(tone, sequence_number);
         block.file = merge ? F_ON_FINISHED : F_OFF_FINISHED;
         block.first = 0;
         block.length = FINISHED_WORDS + 1;
@@ -358,6 +393,7 @@ module qrd_tb;
         block.first = 0;
         block.length = RESULT_WORDS + 1;
         block.tone = tone;
+        block.sequence_number = 16'h0000;
         block.user = 1'b1;
         expected_errors.push_back(block);
         expected_status[4] = 1'b1;
@@ -371,20 +407,23 @@ module qrd_tb;
 
     // host side: input stream
 
-    function automatic void send_channel(input int number, input logic [15:0] tone);
+    function automatic void send_channel(input int number, input logic [15:0] tone, input int sequence_number = -1);
         for (int i = 0; i <= BLOCK_WORDS; i++)
-            u_host_in.push(case_word(number, F_CHANNEL, i, i == 0, tone), i == BLOCK_WORDS, 1'b0);
+            u_host_in.push(case_word(number, F_CHANNEL, i, i == 0, tone, sequence_number), i == BLOCK_WORDS, 1'b0);
     endfunction
 
+    // The engine ignores the sequence field of a host vector, so the bench
+    // fills it with the complement of the tone's usual number.
     function automatic void send_vector(input int number, input int vector, input logic [15:0] tone);
         for (int i = 0; i <= VECTOR_WORDS; i++)
-            u_host_in.push(case_word(number, F_VECTORS, vector * (VECTOR_WORDS + 1) + i, i == 0, tone),
+            u_host_in.push(case_word(number, F_VECTORS, vector * (VECTOR_WORDS + 1) + i, i == 0, tone,
+                                     int'(~sequence_of(tone, -1))),
                            i == VECTOR_WORDS, 1'b1);
     endfunction
 
-    function automatic void send_peer(input int number, input logic [15:0] tone);
+    function automatic void send_peer(input int number, input logic [15:0] tone, input int sequence_number = -1);
         for (int i = 0; i <= BLOCK_WORDS; i++)
-            u_upstream.push(case_word(number, F_PEER, i, i == 0, tone), i == BLOCK_WORDS);
+            u_upstream.push(case_word(number, F_PEER, i, i == 0, tone, sequence_number), i == BLOCK_WORDS);
         u_upstream.end_block();
     endfunction
 
@@ -396,6 +435,7 @@ module qrd_tb;
     int     output_index = 0;
     int     output_mismatches = 0;
     logic   output_user = 1'b0;
+    logic [7:0] output_kind = 8'h00;
     int     output_blocks = 0;
     int     finished_headers [int];
     longint finished_header_cycle [int];
@@ -414,6 +454,7 @@ module qrd_tb;
         output_known = 0;
         output_mismatches = 0;
         output_user = user;
+        output_kind = kind;
         if (last)
             fail($sformatf("m_axis_tlast on the header %h", data));
 
@@ -450,6 +491,11 @@ module qrd_tb;
         output_index++;
         if (user !== output_user)
             fail($sformatf("m_axis_tuser changed inside a block at word %0d", output_index));
+
+        // A reciprocal field of a zero diagonal is 0x8000_0000, so only those words may carry the marker.
+        if (is_header(data) && !(output_kind == KIND_FINISHED && output_index > FINISHED_WORDS - 8))
+            fail($sformatf("m_axis payload word %0d of a block of kind %h carries the marker: %h", output_index - 1,
+                           output_kind, data));
         if (output_known) begin
             automatic logic [63:0] expected = block_word(output_block, output_index);
             automatic bit expected_last = output_index == output_block.length - 1;
@@ -480,7 +526,7 @@ module qrd_tb;
             input_last_cycle = cycle;
 
     always @(posedge clk) begin
-        if (checks_held) begin
+        if (compute_reset_window) begin
             // a reset cuts the block in progress, and nothing of it is sent again
             output_in_block = 0;
         end else if (m_axis_tvalid && m_axis_tready) begin
@@ -528,32 +574,16 @@ module qrd_tb;
 
     // port rules in reset and on the upstream link
 
-    int reset_edges = 0;
-    int release_edges = 100;
-    int ring_reset_edges = 0;
-    int credit_high_cycles = 0;
-    bit credit_rose_from_low = 0;
-    bit quiet_checks = 1;
+    int  credit_high_cycles = 0;
+    bit  credit_rose_from_low = 0;
+    bit  quiet_checks = 1;
 
     always @(posedge clk) begin
-        if (!reset_applied) begin
-            reset_edges = 0;
-            release_edges = 0;
-        end else if (!rst_n) begin
-            reset_edges++;
-            release_edges = 0;
-        end else begin
-            if (release_edges < 1000)
-                release_edges++;
-            reset_edges = 0;
-        end
-
-        // From the second edge of a reset until the synchronizer can have let go, nothing moves.
-        if (quiet_checks && (reset_edges >= 2 || (release_edges >= 1 && release_edges <= 2))) begin
+        if (quiet_checks && compute_quiet) begin
             if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || up_ready !== 1'b0 ||
                 up_credit !== 1'b0 || dn_valid !== 1'b0)
-                fail($sformatf("compute ports active in reset: s_axis_tready %b m_axis_tvalid %b up_ready %b up_credit %b dn_valid %b",
-                               s_axis_tready, m_axis_tvalid, up_ready, up_credit, dn_valid));
+                fail($sformatf("compute ports active in reset (edge %0d after the fall, %0d after the rise): s_axis_tready %b m_axis_tvalid %b up_ready %b up_credit %b dn_valid %b",
+                               fall_edge, rise_edge, s_axis_tready, m_axis_tvalid, up_ready, up_credit, dn_valid));
         end
 
         // up_ready comes no earlier than three cycles after a rise of up_credit
@@ -561,7 +591,8 @@ module qrd_tb;
             credit_high_cycles = credit_high_cycles < 1000 ? credit_high_cycles + 1 : 1000;
         else
             credit_high_cycles = 0;
-        if (!checks_held && up_credit === 1'b1 && up_ready === 1'b1 && credit_high_cycles <= 3 && credit_rose_from_low)
+        if (!compute_reset_window && up_credit === 1'b1 && up_ready === 1'b1 && credit_high_cycles <= 3 &&
+            credit_rose_from_low)
             fail($sformatf("up_ready high %0d cycles after up_credit rose", credit_high_cycles - 1));
     end
 
@@ -573,14 +604,78 @@ module qrd_tb;
             credit_rose_from_low <= 0;
     end
 
-    always @(posedge ring_clk) begin
-        if (!ring_rst_n)
-            ring_reset_edges++;
-        else
-            ring_reset_edges = 0;
-        if (quiet_checks && ring_reset_edges >= 2 && ring_out_valid !== 1'b0)
-            fail("ring_out_valid high in ring reset");
+    // upstream credit edges and block ends, by the cycle they were sampled in
+    longint credit_fall_cycles [$];
+    longint credit_rise_cycles [$];
+    longint up_last_cycles [$];
+    longint up_header_cycles [$];
+    logic   credit_sampled = 1'b0;
+
+    always @(posedge clk) begin
+        if (!compute_reset_window) begin
+            if (credit_sampled === 1'b1 && up_credit !== 1'b1)
+                credit_fall_cycles.push_back(cycle);
+            if (credit_sampled !== 1'b1 && up_credit === 1'b1)
+                credit_rise_cycles.push_back(cycle);
+            if (up_valid === 1'b1 && up_ready === 1'b1) begin
+                if (up_last === 1'b1)
+                    up_last_cycles.push_back(cycle);
+                if (is_header(up_data))
+                    up_header_cycles.push_back(cycle);
+            end
+        end
+        credit_sampled = up_credit;
     end
+
+    function automatic int credit_falls_between(input longint first, input longint last);
+        automatic int count = 0;
+        foreach (credit_fall_cycles[i])
+            if (credit_fall_cycles[i] > first && credit_fall_cycles[i] <= last)
+                count++;
+        return count;
+    endfunction
+
+    // ring reset edges, counted as for rst_n
+    int ring_low_edges = 0;
+    int ring_high_edges = 1000;
+    int ring_fall_edge;
+    int ring_rise_edge;
+
+    assign ring_fall_edge = ring_rst_n ? 0 : ring_low_edges + 1;
+    assign ring_rise_edge = ring_rst_n ? ring_high_edges + 1 : 0;
+
+    always @(posedge ring_clk) begin
+        ring_low_edges <= ring_rst_n ? 0 : (ring_low_edges < 1000 ? ring_low_edges + 1 : 1000);
+        ring_high_edges <= !ring_rst_n ? 0 : (ring_high_edges < 1000 ? ring_high_edges + 1 : 1000);
+        if (quiet_checks && reset_applied && (ring_fall_edge >= 5 || (ring_rise_edge >= 1 && ring_rise_edge <= 5)) &&
+            ring_out_valid !== 1'b0)
+            fail($sformatf("ring_out_valid high in ring reset (edge %0d after the fall, %0d after the rise)",
+                           ring_fall_edge, ring_rise_edge));
+    end
+
+    // Every output comes from a register, so it may change only just after
+    // its clock's rising edge. A reset pin that acts between edges shows here.
+    realtime clk_edge_time = 0;
+    realtime ring_edge_time = 0;
+    bit      edge_checks = 1;
+
+    always @(posedge clk)
+        clk_edge_time = $realtime;
+
+    always @(posedge ring_clk_port)
+        ring_edge_time = $realtime;
+
+    always @(s_axis_tready or m_axis_tvalid or m_axis_tdata or m_axis_tlast or m_axis_tuser or up_ready or up_credit or
+             dn_valid or dn_data or dn_last)
+        if (edge_checks && reset_applied && clk_running && $realtime - clk_edge_time > 0.25 * clock_period)
+            fail($sformatf("a compute port changed %.3f ns after the clk edge (rst_n %b)", $realtime - clk_edge_time,
+                           rst_n));
+
+    always @(ring_out_valid or ring_out_data)
+        if (edge_checks && reset_applied && ring_clk_running && !ring_on_clk &&
+            $realtime - ring_edge_time > 0.25 * ring_period)
+            fail($sformatf("a ring port changed %.3f ns after the ring_clk edge (ring_rst_n %b)",
+                           $realtime - ring_edge_time, ring_rst_n));
 
     // register ring master
 
@@ -802,11 +897,13 @@ module qrd_tb;
         ring_rst_n = 1'b0;
         hops_reset_n = 1'b0;
         repeat (3) @(posedge ring_clk);
+        #(ring_period * 0.3);
         hops_reset_n = 1'b1;
         ring_rst_n = 1'b1;
         repeat (20) @(posedge clk);
+        #(clock_period * 0.4);
         rst_n = 1'b1;
-        ring_idle(4);
+        ring_idle(6);
     endtask
 
     // waiting on the engine
@@ -857,27 +954,29 @@ module qrd_tb;
     // ahead, and each tone's vectors once its finished-row header has left.
     int     plan_number [64];
     int     plan_tone [64];
+    int     plan_sequence [64];
     int     plan_count = 0;
 
     function automatic void plan_clear();
         plan_count = 0;
     endfunction
 
-    function automatic void plan_add(input int number, input int tone);
+    function automatic void plan_add(input int number, input int tone, input int sequence_number = -1);
         plan_number[plan_count] = number;
         plan_tone[plan_count] = tone;
+        plan_sequence[plan_count] = sequence_number;
         plan_count++;
     endfunction
 
     task automatic run_plan(input bit merge, input bit forward, input bit peer, input int vectors,
                             input bit measure_solve = 0);
         for (int n = 0; n < plan_count; n++) begin
-            expect_tone(plan_number[n], plan_tone[n], merge, forward, vectors);
+            expect_tone(plan_number[n], plan_tone[n], merge, forward, vectors, plan_sequence[n]);
             if (peer)
-                send_peer(plan_number[n], plan_tone[n]);
+                send_peer(plan_number[n], plan_tone[n], plan_sequence[n]);
         end
         for (int n = 0; n < plan_count && n < 3; n++)
-            send_channel(plan_number[n], plan_tone[n]);
+            send_channel(plan_number[n], plan_tone[n], plan_sequence[n]);
         for (int n = 0; n < plan_count; n++) begin
             wait_tone(plan_tone[n], tone_cycle_bound * 3);
             if (measure_solve && n == plan_count - 1)
@@ -886,7 +985,7 @@ module qrd_tb;
                 for (int v = 0; v < vectors; v++)
                     send_vector(plan_number[n], v, plan_tone[n]);
             if (n + 3 < plan_count)
-                send_channel(plan_number[n + 3], plan_tone[n + 3]);
+                send_channel(plan_number[n + 3], plan_tone[n + 3], plan_sequence[n + 3]);
         end
         wait_outputs(tone_cycle_bound, "the last outputs of the tones");
     endtask
@@ -932,6 +1031,9 @@ module qrd_tb;
             "arith":        test_arith();
             "backpressure": test_backpressure();
             "malformed":    test_malformed();
+            "credit":       test_credit();
+            "sequence":     test_sequence();
+            "vectors":      test_vectors();
             default:        fail($sformatf("no test named %s", test_name));
         endcase
 

@@ -3,7 +3,7 @@
 
 package qrd_tb_pkg;
 
-    localparam logic [31:0] MARKER = 32'h8000_8000;
+    localparam logic [15:0] MARKER = 16'h8000;
 
     localparam logic [7:0] KIND_CHANNEL  = 8'h01;
     localparam logic [7:0] KIND_VECTOR   = 8'h02;
@@ -21,12 +21,12 @@ package qrd_tb_pkg;
     localparam int FINISHED_WORDS = 464;
     localparam int RESULT_WORDS   = 8;
 
-    function automatic logic [63:0] header(input logic [7:0] kind, input logic [15:0] tone);
-        return {MARKER, kind, 8'h00, tone};
+    function automatic logic [63:0] header(input logic [7:0] kind, input logic [15:0] sequence_number, input logic [15:0] tone);
+        return {MARKER, sequence_number, kind, 8'h00, tone};
     endfunction
 
     function automatic bit is_header(input logic [63:0] word);
-        return word[63:32] == MARKER;
+        return word[63:48] == MARKER;
     endfunction
 
     // xorshift32, so that every simulator draws the same sequence from a seed.

@@ -146,6 +146,8 @@
     endtask
 
     task automatic test_link_reset();
+        automatic longint restart_cycle;
+        automatic int lasts;
         automatic int headers;
         automatic int sent;
         automatic int restarts;
@@ -178,10 +180,15 @@
         send_channel(9, 1);
         send_peer(9, 1);
         wait_sender_words(201, "200 words of the peer block of tone 1");
+        restart_cycle = cycle;
+        lasts = up_last_cycles.size();
         u_upstream.in_reset = 1;
         repeat (30) @(posedge clk);
         u_upstream.in_reset = 0;
         expected_status[3] = 1'b1;
+        `WAIT_CYCLES(up_last_cycles.size() > lasts, 2 * tone_cycle_bound, "the last word of the restarted peer block")
+        if (credit_falls_between(restart_cycle - 200, up_last_cycles[lasts]) != 0)
+            fail("up_credit fell while the peer restarted its block from a header");
         finish_tone(9, 1, 1);
         check_status(expected_status, "after the peer's reset in mid-block");
 
@@ -265,6 +272,8 @@
     endtask
 
     // compute and ring resets alone, in mid-traffic
+
+    real phases [5] = '{0.02, 0.3, 0.5, 0.7, 0.98};
 
     task automatic check_stream_held(input int cycles, input string why);
         automatic int accepted = u_host_in.accepted;
@@ -444,6 +453,142 @@
         configure(1, 0, 1, 1);
         finish_tone(7, 21, 1);
         check_status(expected_status, "after the ring reset");
+
+        // Each reset pin falls and rises at several phases of its clock in mid-traffic.
+        foreach (phases[i])
+            compute_reset_phase(phases[i], i % 2 == 0, 16'(30 + i));
+        foreach (phases[i])
+            ring_reset_phase(phases[i]);
+        configure(1, 0, 1, 1);
+        expect_tone(7, 40, 0, 1, 1);
+        send_channel(7, 40);
+        finish_tone(7, 40, 1);
+        check_status(expected_status, "after the resets at several phases");
+    endtask
+
+    // One sample of the compute ports, just after a clk edge
+    task automatic sample_after_edge();
+        @(posedge clk);
+        #(clock_period * 0.1);
+    endtask
+
+    // A compute reset while m_axis holds a finished-row header, and either dn_*
+    // holds the forwarded block's header or up_credit is high with P free.
+    // Both must stay for two edges after the pin falls, and s_axis_tready too,
+    // because a slot is free. From the fourth edge on the ports are low.
+    task automatic compute_reset_phase(input real phase, input bit hold_link, input logic [15:0] tone);
+        automatic logic [63:0] held_data;
+        automatic logic [63:0] held_link;
+        automatic string where = $sformatf("after rst_n fell at %.2f of the clk period", phase);
+
+        if (hold_link) begin
+            configure(1, 0, 1, 1);
+        end else begin
+            configure(1, 1, 0, 1);
+            send_peer(7, tone);
+        end
+        send_channel(7, tone);
+        u_host_out.stall = 1;
+        u_downstream.stall = hold_link;
+        `WAIT_CYCLES(m_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 &&
+                     (hold_link ? dn_valid === 1'b1 : up_credit === 1'b1 && !u_upstream.sending),
+                     3 * tone_cycle_bound, $sformatf("the ports of tone %0d on hold", tone))
+        repeat (20) @(posedge clk);
+        held_data = m_axis_tdata;
+        held_link = dn_data;
+
+        #(clock_period * phase);
+        rst_n = 1'b0;
+        for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+            sample_after_edge();
+            if (edge_number <= 2) begin
+                if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data)
+                    fail($sformatf("m_axis dropped its held word at edge %0d %s", edge_number, where));
+                if (s_axis_tready !== 1'b1)
+                    fail($sformatf("s_axis_tready fell at edge %0d %s", edge_number, where));
+                if (hold_link && (dn_valid !== 1'b1 || dn_data !== held_link))
+                    fail($sformatf("dn_* dropped its held word at edge %0d %s", edge_number, where));
+                if (!hold_link && up_credit !== 1'b1)
+                    fail($sformatf("up_credit fell at edge %0d %s", edge_number, where));
+            end else if (edge_number >= 4) begin
+                if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || up_ready !== 1'b0 || up_credit !== 1'b0 ||
+                    dn_valid !== 1'b0)
+                    fail($sformatf("compute ports still active at edge %0d %s", edge_number, where));
+            end
+        end
+
+        repeat (10) @(posedge clk);
+        #(clock_period * phase);
+        rst_n = 1'b1;
+        repeat (10) @(posedge clk);
+        forget_expectations();
+        expected_status = '0;
+        u_host_out.stall = 0;
+        u_downstream.stall = 0;
+        repeat (200) @(posedge clk);
+        if (output_in_block)
+            fail($sformatf("m_axis block still open %s", where));
+    endtask
+
+    // Back-to-back packets through a ring reset. Those that reach the engine's
+    // hop on the first two edges after the fall come back, those from the
+    // fourth edge after the fall to the fourth after the rise are lost, and
+    // those from the sixth edge after the rise come back again.
+    task automatic ring_reset_phase(input real phase);
+        automatic logic [47:0] request [24];
+        automatic int id [24];
+        automatic logic [47:0] answer;
+        automatic bit lost;
+        automatic int first;
+        automatic int fall_first;
+        automatic int rise_first;
+        automatic string where = $sformatf("ring_rst_n fell and rose at %.2f of the ring_clk period", phase);
+
+        ring_idle(12);
+        ring_loss_allowed = 1;
+        @(posedge ring_clk);
+        #(DRIVE_DELAY);
+        first = ring_edge;
+        // Every packet has an address of its own, so that the ring master can
+        // tell them apart when some are lost. The engine's hop answers an
+        // address outside its map with status 3 and data 0.
+        for (int i = 0; i < 24; i++) begin
+            request[i] = i % 2 == 0 ? ring_request(HOP_ENGINE, 1'b0, 8'(8'h40 + i), 32'h0)
+                                    : ring_request(HOP_AFTER, 1'b0, 8'(8'h10 + i), 32'h0);
+            id[i] = ring_post(request[i]);
+        end
+        repeat (3) @(posedge ring_clk);
+        #(ring_period * phase);
+        ring_rst_n = 1'b0;
+        fall_first = ring_edge;
+        repeat (8) @(posedge ring_clk);
+        #(ring_period * phase);
+        ring_rst_n = 1'b1;
+        rise_first = ring_edge;
+
+        // Packet i is taken by the bench hop before at edge first + i + 1 and reaches the engine's hop one edge later.
+        for (int i = 0; i < 24; i++) begin
+            automatic int arrival = first + i + 2;
+            automatic int after_fall = arrival - fall_first + 1;
+            automatic int after_rise = arrival - rise_first + 1;
+            automatic logic [1:0] status = i % 2 == 0 ? RING_BAD : RING_OK;
+            automatic logic [31:0] data = i % 2 == 0 ? 32'h0 : 32'hA500_0010 + i;
+            ring_wait(id[i], answer, lost);
+            if (lost) begin
+                if (after_fall <= 2 || after_rise >= 6)
+                    fail($sformatf("a packet at edge %0d after the fall and %0d after the rise was lost, %s",
+                                   after_fall, after_rise, where));
+            end else if (after_fall >= 4 && after_rise <= 4) begin
+                fail($sformatf("a packet at edge %0d after the fall and %0d after the rise came back as %h, %s",
+                               after_fall, after_rise, answer, where));
+            end else begin
+                check_answer(request[i], answer, status, 1, data,
+                             $sformatf("packet at edge %0d after the fall, %s", after_fall, where));
+            end
+        end
+        ring_idle(4);
+        ring_loss_allowed = 0;
+        config_value = '0;
     endtask
 
     // register ring
@@ -564,6 +709,8 @@
         automatic logic [31:0] value;
         automatic logic [31:0] scan_config = 32'h0000_0032;
 
+        // In shift mode the reset pins act on the domains directly.
+        edge_checks = 0;
         stop_clocks();
         scan_mode = 1'b1;
         ring_on_clk = 1;
@@ -606,6 +753,7 @@
         #(clock_period * 0.4);
         rst_n = 1'b1;
         ring_idle(4);
+        edge_checks = 1;
         config_value = '0;
         read_checked(REG_CONFIG, value);
         if (value !== 32'h0)
@@ -726,17 +874,18 @@
 
         // The same cases back to back, so that each tone's rows load while the
         // one before is in the array. These tones and the merged ones below
-        // set and clear every bit of the tone number between them.
+        // set and clear every bit of the tone number between them, and their
+        // sequence numbers the same the other way round.
         plan_clear();
         for (int k = 6; k < case_count; k++)
-            plan_add(k, 16'hA5A0 + k);
+            plan_add(k, 16'hA5A0 + k, 16'h5A50 + k);
         run_plan(0, 1, 0, 2);
         check_status(expected_status, "after the directed cases back to back");
 
         configure(1, 1, 1, 2);
         foreach (merge_cases[i]) begin
             plan_clear();
-            plan_add(merge_cases[i], 16'h5A50 + merge_cases[i]);
+            plan_add(merge_cases[i], 16'h5A50 + merge_cases[i], 16'hA5A0 + merge_cases[i]);
             run_plan(1, 1, 1, 2);
             check_status(expected_status, $sformatf("after case %0d with the merge on", merge_cases[i]));
         end
@@ -800,10 +949,10 @@
     endtask
 
     task automatic push_peer_words(input int number, input logic [15:0] tone, input int count, input int last_at,
-                                   input logic [7:0] kind);
+                                   input logic [7:0] kind, input int sequence_number = -1);
         for (int i = 0; i < count; i++) begin
             automatic int index = i <= BLOCK_WORDS ? i : BLOCK_WORDS;
-            automatic logic [63:0] word = case_word(number, F_PEER, index, i == 0, tone);
+            automatic logic [63:0] word = case_word(number, F_PEER, index, i == 0, tone, sequence_number);
             if (i == 0)
                 word[31:24] = kind;
             u_upstream.push(word, i == last_at);
@@ -830,7 +979,7 @@
         for (int i = 0; i <= BLOCK_WORDS; i++)
             u_host_in.push(case_word(9, F_CHANNEL, i, i == 0, 2), i == BLOCK_WORDS, 1'b1);
         // a header with tlast
-        u_host_in.push(header(KIND_CHANNEL, 2), 1'b1, 1'b0);
+        u_host_in.push(header(KIND_CHANNEL, sequence_of(2, -1), 2), 1'b1, 1'b0);
         send_peer(9, 2);
         good_tone(9, 2);
         check_status(expected_status, "after blocks with bad headers");
@@ -864,11 +1013,13 @@
         wait_outputs(2 * tone_cycle_bound, "the outputs of tone 7");
         check_status(expected_status, "after tuser on a row and a short vector");
 
-        // Link blocks: the bad block is discarded with the credit left high, so
-        // the peer's next block follows it under the same credit. The local tone
-        // that waited for the bad block then meets a newer one and is dropped.
+        // Link blocks: the bad block is discarded at its last and the credit
+        // pulses low, so the peer's next block goes under a credit of its own.
+        // The local tone that waited for the bad block then meets a newer one
+        // and is dropped.
         send_channel(7, 8);
         push_peer_words(7, 8, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_CHANNEL);
+        u_upstream.end_block();
         push_peer_words(9, 9, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
         u_upstream.end_block();
         expected_status[3] = 1'b1;
@@ -878,6 +1029,7 @@
         // last early at payload word 300
         send_channel(7, 10);
         push_peer_words(9, 10, 301, 300, KIND_LINK);
+        u_upstream.end_block();
         push_peer_words(7, 11, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
         u_upstream.end_block();
         good_tone(7, 11);
@@ -885,6 +1037,7 @@
         // no last on the 512th payload word, four words late
         send_channel(7, 12);
         push_peer_words(7, 12, BLOCK_WORDS + 5, BLOCK_WORDS + 4, KIND_LINK);
+        u_upstream.end_block();
         push_peer_words(9, 13, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
         u_upstream.end_block();
         good_tone(9, 13);
@@ -892,8 +1045,194 @@
         // a header word with last
         send_channel(7, 14);
         push_peer_words(9, 14, 1, 0, KIND_LINK);
+        u_upstream.end_block();
         push_peer_words(7, 15, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
         u_upstream.end_block();
         good_tone(7, 15);
         check_status(expected_status, "after the malformed link blocks");
+    endtask
+
+    // link credit after a discarded block, and a restarted block's header against its data
+
+    task automatic test_credit();
+        automatic int lasts;
+        automatic int rises;
+        automatic int falls;
+        automatic int started;
+        automatic longint last_cycle;
+        automatic longint fall_cycle;
+        automatic longint rise_cycle;
+        automatic longint first_header;
+        automatic logic [31:0] value;
+
+        watchdog_cycles = 10 * tone_cycle_bound;
+        configure(1, 1, 1, 1);
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+
+        // The peer block of tone 50 ends with last at payload word 300. The
+        // credit must pulse low for four cycles, the peer's block of tone 51
+        // goes on that rise, and local tone 50 meets it and is dropped.
+        lasts = up_last_cycles.size();
+        falls = credit_fall_cycles.size();
+        rises = credit_rise_cycles.size();
+        push_peer_words(7, 50, 301, 300, KIND_LINK);
+        u_upstream.end_block();
+        send_peer(9, 51);
+        expect_tone(9, 51, 1, 1, 1);
+        send_channel(7, 50);
+        send_channel(9, 51);
+        `WAIT_CYCLES(up_last_cycles.size() > lasts, tone_cycle_bound, "the last word of the short peer block")
+        last_cycle = up_last_cycles[lasts];
+        started = u_upstream.blocks_started;
+        `WAIT_CYCLES(credit_rise_cycles.size() > rises, 40, "up_credit to fall and rise after the discarded peer block")
+        if (credit_fall_cycles.size() != falls + 1) begin
+            fail($sformatf("up_credit fell %0d times after the discarded peer block", credit_fall_cycles.size() - falls));
+        end else begin
+            fall_cycle = credit_fall_cycles[falls];
+            rise_cycle = credit_rise_cycles[rises];
+            if (fall_cycle - last_cycle > 8)
+                fail($sformatf("up_credit fell %0d cycles after the discarded block's last word", fall_cycle - last_cycle));
+            if (rise_cycle - fall_cycle != 4)
+                fail($sformatf("up_credit was low for %0d cycles after the discarded block, expected 4",
+                               rise_cycle - fall_cycle));
+        end
+        repeat (2) @(posedge clk);
+        if (u_upstream.blocks_started != started + 1)
+            fail("the peer did not start its next block on the credit's rise");
+        expected_status[3] = 1'b1;
+        expected_status[1] = 1'b1;
+        finish_tone(9, 51, 1);
+        if (finished_count(50) != 0)
+            fail("tone 50, whose peer block was lost, sent finished rows");
+        check_status(expected_status, "after the peer block discarded at an early last");
+
+        // A header after 200 payload words ends the partial block without a credit pulse.
+        lasts = up_last_cycles.size();
+        falls = credit_fall_cycles.size();
+        first_header = up_header_cycles.size();
+        push_peer_words(7, 52, 201, -1, KIND_LINK);
+        push_peer_words(7, 52, BLOCK_WORDS + 1, BLOCK_WORDS, KIND_LINK);
+        u_upstream.end_block();
+        expect_tone(7, 52, 1, 1, 1);
+        send_channel(7, 52);
+        `WAIT_CYCLES(up_last_cycles.size() > lasts, tone_cycle_bound, "the last word of the restarted peer block")
+        if (up_header_cycles.size() != first_header + 2)
+            fail($sformatf("%0d headers went on up_* for the restarted block, expected 2", up_header_cycles.size() - first_header));
+        else if (credit_falls_between(up_header_cycles[first_header], up_last_cycles[lasts]) != 0)
+            fail("up_credit fell when a header ended a partial peer block");
+        expected_status[3] = 1'b1;
+        finish_tone(7, 52, 1);
+        check_status(expected_status, "after a header in mid-block");
+
+        // Case 14 holds header words in its channel payload. With the merge off
+        // the forwarded rows must still be 512 payload words without the marker,
+        // which the downstream peer checks word by word.
+        if (case_count < 15) begin
+            fail("tests/cases has no case 14");
+            return;
+        end
+        configure(1, 0, 1, case_vectors[14]);
+        plan_clear();
+        plan_add(14, 16'h00E4, 16'h8001);
+        run_plan(0, 1, 0, case_vectors[14]);
+        check_status(expected_status, "after case 14");
+
+        ring_idle(12);
+        read_checked(REG_TONES_DONE, value);
+        if (value !== 32'd3)
+            fail($sformatf("TONES_DONE reads %0d after three finished tones and one dropped", value));
+    endtask
+
+    // sequence numbers at the merge when tone numbers start again
+
+    task automatic test_sequence();
+        automatic logic [15:0] first = 16'hFFFE;
+        automatic logic [31:0] value;
+        automatic int lasts;
+        automatic int rises;
+
+        watchdog_cycles = 12 * tone_cycle_bound;
+        configure(1, 1, 1, 1);
+
+        // Tones 0, 1 and 2 take sequence numbers FFFE to 0000, and the peer's
+        // block of tone 2 is lost at an early last. The next update starts at
+        // tone 0 again with sequence number 0001, so local tone 2 meets a newer
+        // block and is dropped, and the new tone 0 merges with its own block.
+        send_peer(7, 0, first);
+        send_peer(8, 1, 16'(first + 1));
+        push_peer_words(6, 2, 301, 300, KIND_LINK, 16'(first + 2));
+        u_upstream.end_block();
+        send_peer(0, 0, 16'(first + 3));
+        expect_tone(7, 0, 1, 1, 1, first);
+        expect_tone(8, 1, 1, 1, 1, 16'(first + 1));
+        send_channel(7, 0, first);
+        send_channel(8, 1, 16'(first + 1));
+        send_channel(6, 2, 16'(first + 2));
+        wait_tone(0, 3 * tone_cycle_bound);
+        send_vector(7, 0, 0);
+        wait_tone(1, 3 * tone_cycle_bound);
+        send_vector(8, 0, 1);
+        wait_expected(2 * tone_cycle_bound, "the outputs of the first update");
+        if (finished_count(2) != 0)
+            fail("tone 2, whose peer block was lost, sent finished rows");
+
+        expect_tone(0, 0, 1, 1, 1, 16'(first + 3));
+        send_channel(0, 0, 16'(first + 3));
+        finish_tone(0, 0, 1);
+        expected_status[3] = 1'b1;
+        expected_status[1] = 1'b1;
+        check_status(expected_status, "after tone numbers started again");
+
+        // Equal sequence numbers with different tone numbers drop both blocks.
+        // Then tone 1 of the next sequence number merges with its own block,
+        // which a comparison of tone numbers alone would have dropped.
+        send_peer(8, 6, 16'(first + 4));
+        send_peer(9, 1, 16'(first + 5));
+        expect_tone(9, 1, 1, 1, 1, 16'(first + 5));
+        send_channel(7, 5, 16'(first + 4));
+        send_channel(9, 1, 16'(first + 5));
+        finish_tone(9, 1, 1);
+        if (finished_count(5) != 0)
+            fail("tone 5, whose peer block had another tone number, sent finished rows");
+        expected_status[1] = 1'b1;
+        check_status(expected_status, "after equal sequence numbers with different tones");
+
+        ring_idle(12);
+        read_checked(REG_TONES_DONE, value);
+        if (value !== 32'd4)
+            fail($sformatf("TONES_DONE reads %0d after four finished tones and two dropped", value));
+        read_checked(REG_LAST_TONE, value);
+        if (value !== 32'd1)
+            fail($sformatf("LAST_TONE reads %0d, expected 1", value));
+    endtask
+
+    // vectors_per_tone changed while tones are in flight
+
+    task automatic test_vectors();
+        watchdog_cycles = 10 * tone_cycle_bound;
+
+        // Tone 60 in the store and tones 61 and 62 loaded, all with one vector.
+        configure(1, 0, 0, 1);
+        expect_tone(7, 60, 0, 0, 1);
+        expect_tone(9, 61, 0, 0, 1);
+        expect_tone(8, 62, 0, 0, 1);
+        send_channel(7, 60);
+        send_channel(9, 61);
+        send_channel(8, 62);
+        wait_tone(60, 2 * tone_cycle_bound);
+        `WAIT_CYCLES(u_host_in.pending() == 0, 2 * tone_cycle_bound, "tones 61 and 62 taken")
+        configure(1, 0, 0, 2);
+
+        // The store must let each of them go after one vector.
+        send_vector(7, 0, 60);
+        wait_tone(61, 2 * tone_cycle_bound);
+        send_vector(9, 0, 61);
+        wait_tone(62, 2 * tone_cycle_bound);
+        send_vector(8, 0, 62);
+
+        // A tone taken after the write needs two.
+        expect_tone(6, 63, 0, 0, 2);
+        send_channel(6, 63);
+        finish_tone(6, 63, 2);
+        check_status(expected_status, "after the change of vectors_per_tone");
     endtask
