@@ -99,7 +99,11 @@ merge or a local slot after the finishing pass.
 The F pair is the only pair where requests still meet. Its users and their
 order are listed below. A user that loses keeps its request and gets the
 bank's next cycle of the same kind, so no word is lost or repeated, and only
-the order between users changes.
+the order between users changes. The back-substitution unit keeps three
+read streams (finished-row words, host-vector words and each row's
+reciprocal and right-hand side) and offers in each read slot a word of the
+bank whose slot it is, so a slot that one stream cannot use goes to another
+instead of being lost.
 
 =================  ===================================  =============================
 direction          users, first to last                 when they can meet

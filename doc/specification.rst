@@ -315,6 +315,25 @@ part:
 
 A row with a zero diagonal gives x_i = 0.
 
+The unit issues one term every cycle from the first term of a solve to its
+last, 888 terms in 888 cycles for the 63 - i terms of each row i. The
+finished rows are read from the F pair as one run of words from row 15's
+last word down to row 0's first, so consecutive reads alternate between the
+two banks. The host vector would need as many reads again, more than the
+pair's one read a cycle can give, so x_16 to x_63 are read once per solve
+into a 24-word store inside the unit, and every row takes them from there.
+Each row's reciprocal and right-hand side are read while the row before is
+still issuing. Row i's last term needs x_(i+1), which is ready about ten
+cycles after row i + 1's last term, and every row has at least 48 terms, so
+no row waits for it.
+
+A vector solved alone, with m_axis ready, gives the last word of its results
+block at most 960 cycles after the transfer of its own last word on s_axis.
+That is the 888 terms, about 20 cycles to fill the read queues before the
+first term, the last row's scaling, the eight result words written back to
+the store, and the results header and eight words on m_axis. The testbench
+measures it in the workload (``FIGURE solve_cycles``).
+
 Generation path
 ~~~~~~~~~~~~~~~
 

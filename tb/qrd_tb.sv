@@ -932,7 +932,9 @@ module qrd_tb;
 
     // One host vector with nothing else in flight. The tone's finished rows and
     // forwarded block have left, and m_axis is always ready. The figure runs
-    // from the vector's last word on s_axis to the last word of its results.
+    // from the vector's last word on s_axis to the last word of its results,
+    // and the specification bounds it at 960 cycles.
+    localparam int SOLVE_CYCLE_BOUND = 960;
     longint solve_cycles = 0;
 
     task automatic solve_alone(input int number, input logic [15:0] tone, input int vectors);
@@ -946,6 +948,8 @@ module qrd_tb;
         `WAIT_CYCLES(results_blocks > results_before, tone_cycle_bound, "the results of the vector solved alone")
         solve_cycles = results_last_cycle - input_last_cycle;
         $display("FIGURE solve_cycles %0d", solve_cycles);
+        if (solve_cycles > SOLVE_CYCLE_BOUND)
+            fail($sformatf("a vector solved alone took %0d cycles, more than %0d", solve_cycles, SOLVE_CYCLE_BOUND));
         for (int v = 1; v < vectors; v++)
             send_vector(number, v, tone);
     endtask
