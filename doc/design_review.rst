@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed once before design work, against the requirements
-alone, by working concrete cases through it. Every finding below was accepted
-and the specification carries its fix. The last column names the test or run
-that covers the finding and, where it has been run, what it showed. A finding
-whose covering run has not been made yet says so. Every bench test named here
-passes on the RTL as delivered.
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it, and a second reading of the plan and
+the requirements after the first full pass gave DR-28 to DR-32. Every
+finding below was accepted and the specification carries its fix. The last
+column names the test or run that covers the finding and, where it has been
+run, what it showed. A finding whose covering run has not been made yet says
+so. Every bench test named here passes on the RTL as delivered.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +236,62 @@ passes on the RTL as delivered.
        3% with it.
      - run R11: 58.7 mW, of which the banks take 46.6 mW (5.8 mW each).
        Static IR drop 1.00%, within 3%
+   * - DR-28
+     - A peer block whose last came early was discarded while the credit stayed
+       high. The sender had counted the block as sent and waited for a rise
+       that never came, so its next block never left. A peer reset after 200
+       words was already safe, because the credit stays high through a block
+       and a sender leaving reset counts a high credit as a rise.
+     - high
+     - After a block discarded at a word with last, the receiver drives the
+       credit low for four cycles and raises it again. A header in mid-block
+       gives no pulse, because it starts the block that the credit paid for.
+     - bench ``test=credit`` (pulse of exactly four cycles, the next block
+       merged, fails on the RTL before the fix) and ``test=link_reset`` (peer
+       reset after 200 words, credit held high)
+   * - DR-29
+     - A restarted header in mid-block could not be told from data, since two
+       entries fill all 64 bits.
+     - medium
+     - Already handled. A header carries 0x8000 in bits 63:48, and no entry the
+       engine sends is -32768, because the input stream replaces that value
+       and every result saturates at +/-32767. A link receiver therefore
+       recognises a header anywhere, and channel rows that contain header
+       words reach the link as ordinary payload.
+     - bench ``test=credit`` (header after 200 words, case 14 with header
+       words in its channel rows forwarded word for word with no marker)
+   * - DR-30
+     - The reset synchronizer's asynchronous clear drove, through its output,
+       the synchronous reset of every flop and clock-gate enable, so the pin's
+       fall reached their D inputs at any point in a cycle and could leave a
+       port word half cleared or a flop metastable.
+     - high
+     - Two plain flops after the clearable pair make the assertion
+       synchronous. A domain is now in reset from the third edge after the pin
+       falls to the fourth after it rises.
+     - ``tests/unit`` ``reset_sync`` (52 phases, 936 errors on the old module,
+       none on the new); bench ``test=resets`` (each pin dropped at five
+       phases, ports normal on the first two edges and quiet from the fourth,
+       fails on the RTL before the fix)
+   * - DR-31
+     - Tone numbers start again with every channel update, so after a lost peer
+       block the stale local tone outlived a whole update and was merged with
+       the next update's block of the same tone number.
+     - high
+     - Every header carries a 16-bit sequence number that the host increments
+       for every tone. The merge pairs blocks by it and orders them by its
+       signed difference modulo 2^16. Equal sequence numbers with different
+       tone numbers drop both blocks.
+     - bench ``test=sequence`` (tones 0 to 2 across a wrap of the number, then
+       tone 0 again, fails with the order taken from tone numbers);
+       ``model/check_model.py`` pairing self-check
+   * - DR-32
+     - A change of vectors_per_tone that took effect at a tone boundary applied
+       to tones already inside the engine, so the store could wait for a vector
+       that would never come.
+     - high
+     - Already handled. vectors_per_tone is latched with the merge and
+       forwarding enables when a tone's channel header is taken, and travels
+       with the tone into the store.
+     - bench ``test=vectors`` (count changed with three tones inside; fails on
+       an RTL variant that reads the live value)
