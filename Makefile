@@ -149,12 +149,15 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout: layout to GDS with its ECO, the sign-off command, the project's own
-# checks and the hand-off views. Every step runs, and the target fails if any of them failed.
+# checks and the hand-off views. Every step runs, and the target fails if any of them failed. After a change
+# that moves the main figures, run it with SIGNOFF_OPTIONS=--record and commit runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) $(BUILD)/7_eco.gds
 	status=0; \
-	signoff run signoff/qrd.toml || status=1; \
+	signoff run signoff/qrd.toml $(SIGNOFF_OPTIONS) || status=1; \
 	for check in check-clocks check-vt scan-sim xsim bank-table check-floorplan; do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \

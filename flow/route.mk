@@ -35,7 +35,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt | $(BUILD)/4_cts.odb
 
 # Detailed route
 # Detailed routing keeps its own thread count, whatever THREADS says, so that a route can be repeated on
-# another machine.
+# another machine. The setting is private, so the stages before it, built on the way, keep THREADS.
 ROUTE_THREADS := 4
 
 route: $(BUILD)/5_2_route.odb
@@ -43,7 +43,7 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
 	$(call stamp,$(ROUTE_COMMON) flow/drt.tcl $(BUILD)/stamps/grt,$(ROUTE_THREADS))
 
-$(BUILD)/5_2_route.odb: override THREADS := $(ROUTE_THREADS)
+$(BUILD)/5_2_route.odb: private override THREADS := $(ROUTE_THREADS)
 $(BUILD)/5_2_route.odb: $(BUILD)/stamps/route | $(BUILD)/5_1_grt.odb
 	$(call layout,drt,)
 
