@@ -59,9 +59,11 @@ its neighbours' registers. The port budgets are 400 ps for the streams and
 registers.
 
 ``ring_clk`` is the 100 MHz clock of the register ring and is asynchronous to
-``clk``. Each of ``rst_n`` and ``ring_rst_n`` asserts asynchronously and
-deasserts through a two-stage synchronizer in its own domain, so either can
-be driven from any source.
+``clk``. Each of ``rst_n`` and ``ring_rst_n`` goes through a synchronizer
+in its own domain that both asserts and releases the domain's reset on a
+clock edge, so either can be driven from any source. The domain's clock must
+run while the pin is low: the domain is in reset from the third edge after
+the pin falls until the fourth edge after it rises.
 
 A compute reset alone (``rst_n``) drops any tone in flight, frees both local
 slots, the peer buffer and the finished-row store, and restarts both links
@@ -117,9 +119,11 @@ tone's load starts:
 
 The first engine of a chain runs with the merge off and forwarding on, the
 last with forwarding off. With the merge on, an engine waits for the peer
-block of the same tone number before it merges. A block whose tone number
-does not match is dropped, the older of the two is discarded and a status bit
-is set.
+block of the same sequence and tone numbers before it merges. The host must
+give every tone's channel blocks the same 16-bit sequence number on all four
+chips and increase it by one from tone to tone, because tone numbers start
+again with every channel update and cannot order blocks. On a mismatch the
+older block is discarded and a status bit is set.
 
 The merge rotates the peer's 16 rows against the local pivot rows over columns
 0 to 15 only. A residual forwarded from one engine is already zero in those
@@ -140,7 +144,9 @@ The sender starts exactly one block, header first, for each rise of
 counts as a rise. Either side can therefore be reset alone without losing or
 doubling a block. A receiver that leaves reset, or sees a header in mid-block,
 discards the partial block, and a sender that sees the credit fall and rise in
-mid-block starts again from the header.
+mid-block starts again from the header. A block that the receiver discards at
+its last word is followed by a four-cycle low pulse of the credit, so the
+sender goes on with its next block.
 
 Host ordering
 -------------
