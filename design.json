@@ -86,8 +86,7 @@
       "+test=backpressure +seed=2",
       "+test=malformed",
       "+test=credit",
-      "+test=sequence",
-      "+test=vectors"
+      "+test=sequence"
     ],
     "timescale": "1ns/1ps"
   },

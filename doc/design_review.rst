@@ -293,5 +293,5 @@ so. Every bench test named here passes on the RTL as delivered.
      - Already handled. vectors_per_tone is latched with the merge and
        forwarding enables when a tone's channel header is taken, and travels
        with the tone into the store.
-     - bench ``test=vectors`` (count changed with three tones inside; fails on
+     - bench ``test=store`` (count changed with three tones inside; fails on
        an RTL variant that reads the live value)

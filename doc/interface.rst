@@ -204,7 +204,9 @@ Peer links
 A link moves one word in each cycle where valid and ready are both high at
 the rising edge of ``clk``. A block is a header of kind 0x05 and 512 payload
 words, with last on the 512th payload word. The data layout is that of
-channel rows.
+channel rows. While ``dn_ready`` is high from a block's header on, its 512
+payload words leave in 512 consecutive cycles, so ``dn_valid`` can be low
+only in the few cycles between the header and payload word 0.
 
 The credit is a level. The receiver drives ``up_credit`` high while its block
 buffer is free, the engine is enabled with the merge on, and it is out of
@@ -324,11 +326,28 @@ six ring_clk cycles, which gives these bounds:
 
 - a CONFIG write reaches the compute domain within 8 ring_clk cycles of its
   response
-- a STATUS clear is performed within 8 ring_clk cycles of its response, and a
-  second STATUS write before it has been carried (up to 10 ring_clk cycles
-  after the first response) is answered busy and not performed
+- a STATUS clear is performed within 8 ring_clk cycles of its response
+- a second STATUS write gets the outcome in the table below
 - a read of a clk register returns a copy that is no more than 10 ring_clk
   cycles old
+
+The table counts rising edges of ``ring_clk`` from the edge at which the hop
+took the first STATUS write, so a second write right behind the first is at
+edge 1. The round that carries the first write starts 1 to 6 edges after it,
+depending on where the running round stood, so the outcome in between is
+not fixed.
+
+==========  ==============================================================
+edge        second STATUS write
+==========  ==============================================================
+1 to 4      answered busy (status 1) and not performed
+5 to 10     either, depending on where the handshake round stood
+11 and on   answered ok and performed
+==========  ==============================================================
+
+In simulation the last busy edge is 9. Edge 10 allows for a synchronizer
+that takes one edge more in silicon. A synchronizer can only be later, never
+earlier, so edges 1 to 4 are busy in every case.
 
 The compute domain latches merge_enable, forward_enable and vectors_per_tone
 for each tone when it takes the tone's channel header. The enable bit acts
@@ -407,7 +426,8 @@ resource, or says that the order is free.
      - Both are performed and the later one wins. A round carries the value
        CONFIG has when the round starts.
    * - a STATUS write while an earlier one is crossing
-     - Answered busy (status 1) and not performed. The master repeats it.
+     - Answered busy (status 1) and not performed, within the window given
+       under Register ring. The master repeats it.
    * - a STATUS clear and a new event of the same bit
      - The event wins and the bit stays set.
    * - any ring access while the compute domain is in reset

@@ -41,6 +41,10 @@ module link_receiver
     logic        stalled_valid = 1'b0;
     logic [64:0] stalled_word = '0;
 
+    // payload pace
+    bit          ready_held = 0;
+    bit          payload_flowing = 0;
+
     assign #(DRIVE_DELAY) ready = ready_q;
     assign #(DRIVE_DELAY) credit = credit_q;
 
@@ -65,6 +69,8 @@ module link_receiver
             ready_q <= 1'b0;
             credit_q <= 1'b0;
             stalled_valid <= 1'b0;
+            ready_held = 0;
+            payload_flowing = 0;
         end else begin
 
             // The engine drops a block that a reset cut, and counts a credit
@@ -75,6 +81,14 @@ module link_receiver
                 granted = credit_q;
                 stalled_valid <= 1'b0;
             end
+
+            // Held to ready from the header on, the payload leaves one word every cycle.
+            if (ready_q !== 1'b1 || stall || ready_percent < 100 || sender_reset)
+                ready_held = 0;
+            if (payload_flowing && ready_held && receiving && !abandoned && valid !== 1'b1)
+                error($sformatf("dn_valid low after payload word %0d of block %h with dn_ready high since its header",
+                                partial.size() - 2, partial[0]));
+            payload_flowing = 0;
 
             // word taken
             if (valid && ready_q && !sender_reset) begin
@@ -91,12 +105,14 @@ module link_receiver
                     granted = 0;
                     receiving = 1;
                     abandoned = 0;
+                    ready_held = ready_percent >= 100 && !stall;
                     partial.delete();
                     partial.push_back(data);
                 end else if (!receiving) begin
                     error($sformatf("word %h outside a block", data));
                 end else begin
                     partial.push_back(data);
+                    payload_flowing = !last;
                     if (last) begin
                         if (abandoned) begin
                             error($sformatf("a block cut by a reset was finished with dn_last after %0d words", partial.size() - 1));

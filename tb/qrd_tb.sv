@@ -31,8 +31,16 @@ module qrd_tb;
     // fourth or fifth after the rise, so a sample at the fifth edge after the fall
     // and up to the fifth after the rise sees reset values. Protocol checks rest
     // from the fourth edge after the fall to the sixth after the rise.
+    // Until the first release the ports are judged only by the quiet rule, because a netlist that
+    // starts from random states shows them undefined until the reset acts on the third edge.
+    bit          compute_started = 0;
+
+    always @(posedge clk)
+        if (reset_applied && rst_n)
+            compute_started <= 1;
+
     wire         compute_quiet = reset_applied && (fall_edge >= 5 || (rise_edge >= 1 && rise_edge <= 5));
-    wire         compute_reset_window = !reset_applied || fall_edge >= 4 || (rise_edge >= 1 && rise_edge <= 6);
+    wire         compute_reset_window = !compute_started || fall_edge >= 4 || (rise_edge >= 1 && rise_edge <= 6);
     logic [63:0] s_axis_tdata;
     logic        s_axis_tvalid;
     logic        s_axis_tready;
@@ -1031,13 +1039,15 @@ module qrd_tb;
             "link_reset":   test_link_reset();
             "resets":       test_resets();
             "ring":         test_ring();
-            "store":        test_store();
+            "store": begin
+                test_vectors();
+                test_store();
+            end
             "arith":        test_arith();
             "backpressure": test_backpressure();
             "malformed":    test_malformed();
             "credit":       test_credit();
             "sequence":     test_sequence();
-            "vectors":      test_vectors();
             default:        fail($sformatf("no test named %s", test_name));
         endcase
 

@@ -688,7 +688,64 @@
         ring_idle(12);
         check_idle_status("at the end of the ring test");
 
+        status_write_window();
+
         ring_on_scan_clock();
+    endtask
+
+    // Offsets of a second STATUS write from the first one's response, in ring
+    // edges at the hop. Up to the first it is always busy, from the second it
+    // is always performed, and in between either is right.
+    localparam int STATUS_BUSY_UNTIL = 4;
+    localparam int STATUS_FREE_FROM = 11;
+
+    // The rounds run on their own, so each offset is tried with the first
+    // write at every ring edge modulo 12, which meets every point of a round.
+    task automatic status_write_window();
+        automatic logic [47:0] clear = ring_request(HOP_ENGINE, 1'b1, REG_STATUS, 32'h3F);
+        automatic logic [47:0] filler = ring_request(HOP_AFTER, 1'b0, 8'h07, 32'h0);
+        automatic string performed = "";
+
+        for (int offset = 1; offset <= 12; offset++) begin
+            automatic int performed_count = 0;
+            for (int start = 0; start < 12; start++) begin
+                automatic int id [$];
+                automatic logic [47:0] answer;
+                automatic logic [47:0] second;
+                automatic bit lost;
+
+                ring_idle(12);
+                do begin
+                    @(posedge ring_clk);
+                    #(DRIVE_DELAY);
+                end while (ring_edge % 12 != start);
+                id.push_back(ring_post(clear));
+                for (int i = 1; i < offset; i++)
+                    id.push_back(ring_post(filler));
+                id.push_back(ring_post(clear));
+                foreach (id[i]) begin
+                    ring_wait(id[i], answer, lost);
+                    if (i == 0)
+                        check_answer(clear, answer, RING_OK, 1, 32'h3F, "STATUS write 12 ring cycles after the last");
+                    second = answer;
+                end
+
+                if (offset <= STATUS_BUSY_UNTIL)
+                    check_answer(clear, second, RING_BUSY, 1, 32'h3F,
+                                 $sformatf("second STATUS write %0d ring cycles after the first", offset));
+                else if (offset >= STATUS_FREE_FROM)
+                    check_answer(clear, second, RING_OK, 1, 32'h3F,
+                                 $sformatf("second STATUS write %0d ring cycles after the first", offset));
+                else
+                    check_answer(clear, second, second[46:45] == RING_OK ? RING_OK : RING_BUSY, 1, 32'h3F,
+                                 $sformatf("second STATUS write %0d ring cycles after the first", offset));
+                if (second[46:45] == RING_OK)
+                    performed_count++;
+            end
+            performed = {performed, $sformatf(" %0d", performed_count)};
+        end
+        $display("second STATUS writes performed of 12, offsets 1 to 12:%s", performed);
+        ring_idle(12);
     endtask
 
     // Both clocks stop around every change of scan_mode, as the mode is static.
@@ -769,9 +826,9 @@
         automatic int base;
         automatic int blocks;
 
-        watchdog_cycles = 12 * tone_cycle_bound;
+        watchdog_cycles = cycle + 12 * tone_cycle_bound;
 
-        // a host vector before any tone is dropped with an error result
+        // a host vector while the store is empty is dropped with an error result
         configure(1, 0, 0, 1);
         expect_error_result(0);
         send_vector(7, 0, 0);
@@ -1209,7 +1266,7 @@
     // vectors_per_tone changed while tones are in flight
 
     task automatic test_vectors();
-        watchdog_cycles = 10 * tone_cycle_bound;
+        watchdog_cycles = cycle + 10 * tone_cycle_bound;
 
         // Tone 60 in the store and tones 61 and 62 loaded, all with one vector.
         configure(1, 0, 0, 1);
