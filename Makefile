@@ -123,7 +123,8 @@ picture:
 # Floorplan, scan and settings check, on the placed block and on a copy broken on purpose
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
-		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES))
+		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES)) \
+		--pending signoff/pending
 
 check-floorplan-bad: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \

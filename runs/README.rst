@@ -97,3 +97,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,327 cells, 5,618 banks
      - to GDS 10 min 57 s 4.8 GB, sign-off 56 min 10.7 GB
      - ``r11_signoff.rst``
+   * - R12
+     - review fixes, solver at one term a cycle
+     - GDS, make signoff, FAIL
+     - +54.1 (so)
+     - 0
+     - +3.8 (so)
+     - 0
+     - 0
+     - 70,518 synth, 88,510 placed
+     - 14,468 cells, 5,618 banks
+     - to GDS 8 min 4.9 GB, sign-off 77 min
+     - ``r12_clean_signoff.rst``

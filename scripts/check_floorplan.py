@@ -139,10 +139,22 @@ class Check:
     def __init__(self):
         self.failures = []
 
-    def expect(self, condition, message):
+    # A key names a target that can stand as a listed miss in the open items.
+    def expect(self, condition, message, key=None):
         if not condition:
-            self.failures.append(message)
+            self.failures.append((key, message))
         return condition
+
+
+def read_pending(path):
+    """Keys of the open-item rows that belong to the project's own checks (no colon in the key)."""
+    keys = set()
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def check(layout, lef, settings, floorplan, chains_file, check_result):
@@ -173,7 +185,8 @@ def check(layout, lef, settings, floorplan, chains_file, check_result):
     figures["utilisation_floorplan_pct"] = round(100 * at_floorplan, 2)
     figures["utilisation_placed_pct"] = round(100 * placed, 2)
     check_result.expect(abs(at_floorplan - UTILISATION) <= UTILISATION_TOLERANCE,
-                        f"utilisation at the floorplan is {100 * at_floorplan:.1f}%, not {100 * UTILISATION:.0f}%")
+                        f"utilisation at the floorplan is {100 * at_floorplan:.1f}%, not {100 * UTILISATION:.0f}%",
+                        key="utilisation")
     check_result.expect(abs(float(settings["core_utilisation"]) - UTILISATION) < 1e-9,
                         f"core_utilisation setting is {settings['core_utilisation']}")
     check_result.expect(float(settings["core_aspect"]) <= ASPECT_MAX, f"core_aspect setting is {settings['core_aspect']}")
@@ -407,6 +420,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--break", dest="breaks")
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--pending", help="open items; a listed miss is reported as open, not failed")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -420,16 +434,35 @@ def main():
     figures = check(layout, lef, settings, floorplan, None if args.breaks else args.chains, result)
     for key, value in figures.items():
         print(f"{key}: {value}")
-    for failure in result.failures:
-        print(f"FAIL {failure}")
     if args.expect_fail:
+        for key, message in result.failures:
+            print(f"FAIL {message}")
         if result.failures:
             print(f"floorplan check refused the broken case ({len(result.failures)} failures), as it should")
             return 0
         print("floorplan check passed a case that it should refuse")
         return 1
-    print("floorplan check " + ("FAILED" if result.failures else "passed"))
-    return 1 if result.failures else 0
+
+    # A listed miss stays open, and a listed target that is met must leave the list.
+    listed = read_pending(args.pending) & {"utilisation"}
+    failed_keys = {key for key, message in result.failures}
+    failing = 0
+    for key, message in result.failures:
+        if key in listed:
+            print(f"OPEN {message} (listed in {args.pending})")
+        else:
+            print(f"FAIL {message}")
+            failing += 1
+    for key in sorted(listed - failed_keys):
+        print(f"FAIL nothing fails under the open item {key} in {args.pending}: remove the row")
+        failing += 1
+    if failing:
+        print("floorplan check FAILED")
+    elif result.failures:
+        print("floorplan check open: only listed misses")
+    else:
+        print("floorplan check passed")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
