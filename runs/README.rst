@@ -109,3 +109,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,468 cells, 5,618 banks
      - to GDS 8 min 4.9 GB, sign-off 77 min
      - ``r12_clean_signoff.rst``
+   * - R13
+     - as R12, bench and lists fixed
+     - GDS, make signoff, OPEN
+     - +54.1 (so)
+     - 0
+     - +3.8 (so)
+     - 0
+     - 0
+     - 70,518 synth, 88,510 placed
+     - 14,468 cells, 5,618 banks
+     - to GDS 7 min 4.9 GB, sign-off 76 min
+     - ``r13_clean_signoff.rst``
