@@ -108,5 +108,14 @@ The own checks on the R12 database::
   scan-sim      16 chains of 1,220 to 1,221 flops, every chain shifts                   PASS
   xsim          870 clk and 84 ring_clk samples, no unknown control output              PASS
 
-The bank path table, the floorplan check and the hand-off views of this run
-were superseded by R13 before they were read.
+The floorplan check failed::
+
+  utilisation_floorplan_pct: 50.07
+  FAIL utilisation at the floorplan is 50.1%, not 48%
+
+The outline was sized at 48% and frozen with the R10 netlist, and the RTL
+changes since then added 3,049 cells on it. The outline stays frozen, so
+the miss now stands in ``signoff/pending`` under the own key
+``utilisation``, and the floorplan check reports a listed miss as open
+rather than failed. The bank path table and the hand-off views of this run
+were written and then superseded by R13, whose layout is the same.

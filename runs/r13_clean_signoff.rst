@@ -63,7 +63,8 @@ The own checks::
   xsim             870 clk and 84 ring_clk samples, no unknown control output              PASS
   check-floorplan  utilisation 50.1% at the floorplan, listed                              OPEN
 
-The bank path table of this database is ``r13_bank_paths.rst``, generated
+The picture is ``r12_route.jpg``, since the layout is that of R12. The bank
+path table of this database is ``r13_bank_paths.rst``, generated
 by ``make bank-table``. The hand-off views (LEF, SS and FF Liberty, netlist,
 SPEF, SDC) were written, each Liberty view in a session of its own.
 
