@@ -35,7 +35,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/design.tcl flow/checks.tcl $
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl
 SCAN_SWAP_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl
-SCAN_STITCH_INPUTS := $(FLOW_COMMON) flow/scan_stitch.tcl
+SCAN_STITCH_INPUTS := $(FLOW_COMMON) flow/scan.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
 
 include tools/tools.mk

@@ -39,69 +39,6 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -sink_clu
     -sink_clustering_max_diameter 50 {*}$::env(CTS_TOOL_OPTIONS)
 report_cts
 
-# Banks on the register tree
-# Each bank takes its clock from a buffer of its own beside the leaf buffer of the nearest register whose clock
-# passes only tree buffers, fed from the same net, so that it is clocked at the depth of the registers around it.
-# A bank clock pin loads 25 fF, as much as some forty register clock pins, so its buffer is a size up from the
-# leaves'.
-set bank_clock_cell BUFx8_ASAP7_75t_SL
-proc tree_buffer {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-proc ungated {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set driver [tree_buffer $net]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-set bank_buffers 0
-dict for {name port} $banks {
-    set bank [$block findInst $name]
-    set bank_pin [$bank findITerm clk]
-    set box [$bank_pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set distance 1e12
-    foreach inst [$block getInsts] {
-        if {![string match {SDF*} [[$inst getMaster] getName]]} continue
-        set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net eq "NULL"} continue
-        lassign [$inst getLocation] x y
-        set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$gap >= $distance || ![ungated $clock_net $port]} continue
-        set nearest $clock_net
-        set distance $gap
-    }
-    if {$nearest eq ""} { fail_stage "no register on the tree of $port near $name" }
-
-    set leaf [tree_buffer $nearest]
-    if {$leaf eq "" || [$nearest getBTerms] ne ""} {
-        $bank_pin connect $nearest
-        puts "bank $name on [$nearest getName], at the port"
-        continue
-    }
-    set parent [[$leaf findITerm A] getNet]
-    $bank_pin connect $parent
-    set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-    insert_buffer -buffer_cell $bank_clock_cell -load_pins [get_pins $name/clk] \
-        -location $location -buffer_name bank_clock -net_name bank_clock
-    incr bank_buffers
-    puts "bank $name beside [$leaf getName] on [$parent getName], [format %.1f [ord::dbu_to_microns $distance]] um from its register"
-}
-puts "bank clock buffers $bank_buffers"
-detailed_placement
-
 # Fast corner
 foreach library $::env(FAST_LIB_FILES) {
     read_liberty $library
@@ -123,6 +60,204 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+# Banks on the register tree
+# A bank must be clocked no later than the crossbar registers that launch into it. Its view asks 50 ps of hold, and
+# a register's clock to output and the short wire to the pins give about 35 ps at FF, so a bank clocked beside those
+# registers needed hold cells on most of its 75 inputs. Each bank therefore gets a buffer of its own fed from the
+# tree ahead of the registers' clock gate. Its input net, one of the three above the gate, and its size are chosen
+# as the latest arrival that leaves the bank's inputs 20 ps of hold slack at FF and keeps the bank within a skew
+# budget of the latest register at SS. The setup repair that follows swaps some crossbar registers to faster cells,
+# which took up to 10 ps of that slack on one layout, and the budget leaves a few ps of the 80 ps limit to routing.
+set bank_hold_target 20
+set bank_skew_budget 75
+set bank_clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+source flow/scan.tcl
+
+proc fast_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene func_fast $pin }
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { fail_stage "no clk arrival at $pin" }
+    return $early
+}
+
+proc bank_hold_slack {inputs} {
+    set paths [find_timing_paths -path_delay min -to $inputs -scenes {func_fast shift_fast}]
+    if {![llength $paths]} { fail_stage "no hold path into [get_full_name [lindex $inputs 0]]" }
+    get_property [lindex $paths 0] slack
+}
+
+set latest 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set bank_floor [expr {$latest - $bank_skew_budget}]
+puts [format "latest register clock at SS %.1f ps, banks no earlier than %.1f ps" $latest $bank_floor]
+
+dict for {name port} $banks {
+    set bank [$block findInst $name]
+    set bank_pin [$bank findITerm clk]
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+
+    # Crossbar register clocked first, and the nets above its gate
+    set first ""
+    set first_arrival Inf
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || ![string match SDFH* [get_property $cell ref_name]]} continue
+        set arrival [fast_arrival [get_pins [get_full_name $cell]/CLK]]
+        if {$arrival < $first_arrival} {
+            set first [$block findInst [get_full_name $cell]]
+            set first_arrival $arrival
+        }
+    }
+    if {$first eq ""} { fail_stage "no crossbar register launches into $name" }
+    lassign [clock_path $first] nets source
+    if {$source ne $port} { fail_stage "[$first getName] is not clocked from $port" }
+    set gate 0
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} break
+        incr gate
+    }
+    if {$gate == [llength $nets]} { set gate 0 }
+    set feeds [lrange $nets $gate+1 $gate+3]
+    set feeds [lmap net $feeds { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
+    if {![llength $feeds]} { fail_stage "no tree net above the gate of [$first getName]" }
+
+    # Each feed and size in turn
+    $bank_pin connect [lindex $feeds 0]
+    set box [$bank_pin getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell [lindex $bank_clock_cells 0] -load_pins [get_pins $name/clk] -location $location \
+        -buffer_name bank_clock -net_name bank_clock
+    set buffer [net_driver [$bank_pin getNet]]
+    set choices {}
+    foreach net $feeds {
+        foreach cell $bank_clock_cells {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $net
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set slack [bank_hold_slack $inputs]
+            set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+            lappend choices [list $arrival $slack $net $cell]
+            puts [format "bank %s from %s by %s: hold %.1f ps at FF, clock at SS %.1f ps" $name [$net getName] \
+                $cell $slack $arrival]
+        }
+    }
+    set allowed [lmap choice $choices { expr {[lindex $choice 0] >= $bank_floor ? $choice : [continue]} }]
+    if {![llength $allowed]} { fail_stage "every feed of $name clocks it earlier than $bank_floor ps" }
+    set meeting [lmap choice $allowed { expr {[lindex $choice 1] >= $bank_hold_target ? $choice : [continue]} }]
+    if {[llength $meeting]} {
+        set choice [lindex [lsort -real -decreasing -index 0 $meeting] 0]
+    } else {
+        set choice [lindex [lsort -real -decreasing -index 1 $allowed] 0]
+    }
+    lassign $choice arrival slack net cell
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "bank %s takes %s by %s: hold %.1f ps at FF, clock at SS %.1f ps" $name [$net getName] $cell \
+        $slack $arrival]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Chains along the tree
+# The chains were stitched by location before the tree existed, so a hop often joins flops behind different clock
+# gates, and every such hop onto a later branch needed hold cells. A hop between flops on one leaf net keeps
+# 13 ps or more at FF without them. The chains are therefore stitched again in the order of the tree, leaf by
+# leaf, with the same lengths, ports and lockup latches.
+set flops [scan_flops]
+set domains [clock_domains $flops]
+
+# Chain heads behind the scan_in ports' buffers and inverters, and the scan_out buffers
+proc chain_head {port} {
+    set net [$port getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        foreach load $loads {
+            if {[[$load getMTerm] getName] eq "SI"} { return $net }
+        }
+        if {[llength $loads] != 1} break
+        set buffer [[lindex $loads 0] getInst]
+        if {![regexp {^(INV|BUF)} [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm Y] getNet]
+    }
+    fail_stage "no chain starts behind [$port getName]"
+}
+set scan_ins [ports_by_x "scan_in\\\[*"]
+set scan_outs [ports_by_x "scan_out\\\[*"]
+set heads [lmap port $scan_ins { chain_head $port }]
+set tails [lmap port $scan_outs { net_driver [$port getNet] }]
+foreach tail $tails port $scan_outs {
+    if {$tail eq "" || ![string match scan_out_buffer* [$tail getName]]} {
+        fail_stage "[$port getName] is not driven by its scan_out buffer"
+    }
+}
+
+# Old chains out
+foreach inst $flops {
+    [$inst findITerm SI] disconnect
+}
+foreach tail $tails {
+    [$tail findITerm A] disconnect
+}
+foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set latch_net [[$inst findITerm Q] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $latch_net
+}
+
+# Placement repair buffered some hops. Buffers and inverters left without a load go, except those ahead of the
+# chain heads.
+set head_names [lmap net $heads { $net getName }]
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getName] in $head_names || [llength [$output getBTerms]]} continue
+        set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {![llength $loads]} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+puts "scan: $removed buffers and inverters left without a load removed"
+lassign [synchronizer_stages $flops $scan_sync_pattern] follower leader
+
+# New chains
+set compute_units {}
+set ring_units {}
+foreach inst $flops {
+    if {[dict exists $leader [$inst getName]]} continue
+    if {[dict get $domains [$inst getName]]} {
+        lappend ring_units [scan_unit $inst $follower]
+    } else {
+        lappend compute_units [scan_unit $inst $follower]
+    }
+}
+set chains [split_chains [order_along_tree $compute_units] [order_along_tree $ring_units] [llength $flops] \
+    $scan_chains]
+foreach chain $chains head $heads tail $tails {
+    set last_net [stitch_chain $chain $head $domains $scan_lockup_cell]
+    [$tail findITerm A] connect $last_net
+    $tail setLocation {*}[centre [lindex $chain end]]
+}
+write_chain_report $::env(RESULTS)/scan_chains_cts.txt $chains $scan_ins $scan_outs
+detailed_placement
 estimate_parasitics -placement
 
 # Hold into the banks, counted by bank
@@ -195,7 +330,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 hold_by_pin "register pins under the hold margin after the tree" $hold_margin
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 # The kit's delay cells are barred with the other narrow cells. They are freed for hold repair alone, which then
 # needs about half as many cells.
 unset_dont_use $hold_cells

@@ -170,8 +170,8 @@ def main():
 
     # Register regions of each bank, in core coordinates before the margin
     # The read registers stand in a strip along the pin edge. The crossbar registers that drive the bank stand
-    # further in, toward the array, so that their wires give the bank's inputs most of the hold time that its
-    # typical-only view asks at every corner.
+    # further in, toward the array. Their wire to the pins is too fast at FF to give much of the 50 ps of hold
+    # that the bank's view asks, so the clock tree stage clocks each bank ahead of these registers instead.
     read_depth = settings["read_region_depth"]
     offset = settings["crossbar_offset"]
     depth = settings["crossbar_depth"]

@@ -46,8 +46,9 @@ report_tns
 
 # Repair
 # Repairs move and add cells, so the touched nets are routed again at the end of the session. Hold is repaired
-# here only where it fails. The repair pads every end it takes on to about 6 ps whatever margin it is given, and
-# run on a layout that met hold by 2 ps it added 800 cells.
+# here only where it fails, and only at the ends that fail. The repair pads every end it takes on to about 6 ps
+# whatever margin it is given. Run on a layout that met hold by 2 ps it added 800 cells, and on one with three
+# failing ends it added 806 until it was kept to the missed ends.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc worst_slack_of {kind} {
     with_output_to_variable report { report_worst_slack -$kind }
@@ -57,10 +58,10 @@ proc worst_slack_of {kind} {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 if {[worst_slack_of min] < 0} {
     unset_dont_use $hold_cells
-    repair_timing -hold -setup_margin $setup_margin
+    repair_timing -hold -hold_missed_only -setup_margin $setup_margin
     set_dont_use $hold_cells
 }
 detailed_placement

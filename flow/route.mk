@@ -11,7 +11,7 @@ SHIFT_SDC ?= constraints/shift.sdc
 export SHIFT_SDC
 ROUTE_COMMON := $(FLOW_COMMON) $(SHIFT_SDC)
 
-CTS_INPUTS := $(ROUTE_COMMON) flow/cts.tcl tools/route_tools.mk
+CTS_INPUTS := $(ROUTE_COMMON) flow/scan.tcl flow/cts.tcl tools/route_tools.mk
 
 .PHONY: cts grt route final gds eco handoff
 

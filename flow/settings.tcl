@@ -35,9 +35,12 @@ set scan_sync_pattern {*sync*}
 set place_density 0.60
 
 # Timing repair
-# Setup repairs aim 50 ps past the clock. Sign-off's extraction has read 7 ps better than the flow's on the routed
-# block, and the rest is kept in hand for routing and the hold cells that come after each repair.
+# Setup repairs aim 50 ps past the clock at placement, and the hold repairs keep that much. Once the tree is
+# built they aim 100 ps past it. Sign-off has to keep 90 ps, its extraction has read 5 to 9 ps better than the
+# flow's on the routed block, and the worst paths are set by the tree's skew, which moved them by 15 ps between
+# two placements that differed only in two lockup latches.
 set setup_margin 50
+set tree_setup_margin 100
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* ICGx*DC*}
 
 # Routing

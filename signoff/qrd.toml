@@ -40,7 +40,7 @@ model = ["tb/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the floorplan, and scan_out is tied low in the RTL"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first placement and again along the clock tree once it is built, and scan_out is tied low in the RTL"
 
 [[allow]]
 what = "latch"
