@@ -69,9 +69,10 @@ estimate_parasitics -placement
 # tree ahead of the registers' clock gate. Its input net, one of the three above the gate, and its size are chosen
 # as the latest arrival that leaves the bank's inputs 20 ps of hold slack at FF and keeps the bank within a skew
 # budget of the latest register at SS. The setup repair that follows swaps some crossbar registers to faster cells,
-# which took up to 10 ps of that slack on one layout, and the budget leaves a few ps of the 80 ps limit to routing.
+# which took up to 10 ps of that slack on one layout. The skew budget leaves 15 ps of the 80 ps limit for the
+# routed tree, which put one tree's latest register 21 ps later than this estimate.
 set bank_hold_target 20
-set bank_skew_budget 75
+set bank_skew_budget 65
 set bank_clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 source flow/scan.tcl
 
@@ -252,7 +253,7 @@ foreach inst $flops {
 set chains [split_chains [order_along_tree $compute_units] [order_along_tree $ring_units] [llength $flops] \
     $scan_chains]
 foreach chain $chains head $heads tail $tails {
-    set last_net [stitch_chain $chain $head $domains $scan_lockup_cell]
+    set last_net [stitch_chain $chain $head $domains $scan_lockup_cell 1]
     [$tail findITerm A] connect $last_net
     $tail setLocation {*}[centre [lindex $chain end]]
 }

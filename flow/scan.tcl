@@ -159,8 +159,9 @@ proc ports_by_x {pattern} {
 # Stitch
 # Each chain starts on the net of its head and returns the net of its last flop's output. A lockup latch, open
 # while the launching clock is low, sits at each change of domain, so the next flop's hold is met whatever the
-# skew between the two trees in shift. It is placed by the launching flop, whose clock net it joins.
-proc stitch_chain {chain head domains lockup_cell} {
+# skew between the two trees in shift. It is placed by the flop that it feeds, or, once the tree is built, by the
+# launching flop, whose clock net it joins.
+proc stitch_chain {chain head domains lockup_cell {lockup_by_launch 0}} {
     set block [ord::get_db_block]
     set lockup_master [[ord::get_db] findMaster $lockup_cell]
     set previous_net $head
@@ -177,7 +178,7 @@ proc stitch_chain {chain head domains lockup_cell} {
                 [$latch findITerm D] connect $previous_net
                 [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
                 [$latch findITerm Q] connect $latch_net
-                $latch setLocation {*}[centre $previous_inst]
+                $latch setLocation {*}[centre [expr {$lockup_by_launch ? $previous_inst : $inst}]]
                 $latch setPlacementStatus PLACED
                 set previous_net $latch_net
             }
