@@ -5,7 +5,7 @@ include tools/xsim.mk
 CHECKS ?= build/checks
 LAYOUT_DEF ?= $(BUILD)/7_eco.def
 FINAL_NETLIST ?= $(BUILD)/7_eco.v
-SCAN_CHAIN_REPORT ?= $(BUILD)/scan_chains.txt
+SCAN_CHAIN_REPORT ?= $(BUILD)/scan_chains_cts.txt
 SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 BANK_TABLE ?= $(BUILD)/bank_paths.rst
 HOLD_TABLE ?= $(BUILD)/hold_paths.rst
@@ -49,12 +49,12 @@ bank-table:
 	$(PYTHON) scripts/bank_paths.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(LIB_FILES)" --lefs "$(LEF_FILES)" \
 		$(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/bank_paths --out $(BANK_TABLE)
 
-# Worst hold ends, delay cells and bank input paths at the fast corner
+# Worst hold ends of both modes, delay cells, chain hops and bank input paths at the fast corner
 # The fast corner has no bank view of its own, so the typical one is passed beside the kit's FF libraries.
 hold-table:
-	$(PYTHON) scripts/hold_paths.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(FAST_LIB_FILES) $(MACRO_LIBS)" \
-		--lefs "$(LEF_FILES)" $(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/hold_paths \
-		--out $(HOLD_TABLE)
+	$(PYTHON) scripts/hold_paths.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --shift-sdc $(SHIFT_SDC) \
+		--libs "$(FAST_LIB_FILES) $(MACRO_LIBS)" --lefs "$(LEF_FILES)" \
+		$(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/hold_paths --out $(HOLD_TABLE)
 
 # Each check on its bad input: the target $(1) with settings $(2) must fail, and its output must match $(3).
 define expect_failure
@@ -74,4 +74,5 @@ check-bad:
 	$(call expect_failure,bank-table,LAYOUT_DEF=$(BAD_CASES)/bank_missing.def CHECK_SDC=$(BAD_CASES)/clock.sdc \
 		SIGNOFF_PARASITICS= BANK_TABLE=$(CHECKS)/bad/bank_paths.rst,no path found for F1 write data)
 	$(call expect_failure,hold-table,LAYOUT_DEF=$(BAD_CASES)/bank_tied.def CHECK_SDC=$(BAD_CASES)/clock.sdc \
-		SIGNOFF_PARASITICS= HOLD_TABLE=$(CHECKS)/bad/hold_paths.rst,no hold path into the inputs of bank F1$$)
+		SHIFT_SDC=$(BAD_CASES)/clock.sdc SIGNOFF_PARASITICS= \
+		HOLD_TABLE=$(CHECKS)/bad/hold_paths.rst,no hold path into the inputs of bank F1$$)
