@@ -65,15 +65,17 @@ estimate_parasitics -placement
 # Banks on the register tree
 # A bank must be clocked no later than the crossbar registers that launch into it. Its view asks 50 ps of hold, and
 # a register's clock to output and the short wire to the pins give about 35 ps at FF, so a bank clocked beside those
-# registers needed hold cells on most of its 75 inputs. Each bank therefore gets a buffer of its own fed from the
-# tree ahead of the registers' clock gate. Its input net, one of the three above the gate, and its size are chosen
-# as the latest arrival that leaves the bank's inputs 20 ps of hold slack at FF and keeps the bank within a skew
-# budget of the latest register at SS. The setup repair that follows swaps some crossbar registers to faster cells,
-# which took up to 10 ps of that slack on one layout. The skew budget leaves 15 ps of the 80 ps limit for the
-# routed tree, which put one tree's latest register 21 ps later than this estimate.
+# registers needed hold cells on most of its 75 inputs. Each bank therefore gets a branch of its own fed from the
+# tree ahead of the registers' clock gate. Its feed net, one of the four above the gate, and the size of its last
+# buffer are chosen as the latest arrival that leaves the bank's inputs 20 ps of hold slack at FF and keeps the
+# bank within a skew budget of the latest register at SS. The setup repair that follows swaps some crossbar registers to faster cells,
+# which took up to 10 ps of that slack on one layout. The skew budget leaves 15 ps of the 80 ps limit to the routed
+# tree.
 set bank_hold_target 20
 set bank_skew_budget 65
-set bank_clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set bank_clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set bank_branch_cell BUFx16f_ASAP7_75t_SL
 source flow/scan.tcl
 
 proc fast_arrival {pin} {
@@ -88,18 +90,27 @@ proc bank_hold_slack {inputs} {
     get_property [lindex $paths 0] slack
 }
 
-set latest 0
+# The wire to a bank loads its feed net, and so delays every register below that net, so the latest register is
+# timed again for each choice.
+set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} continue
     if {"clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    lappend register_clock_pins $pin
 }
-set bank_floor [expr {$latest - $bank_skew_budget}]
-puts [format "latest register clock at SS %.1f ps, banks no earlier than %.1f ps" $latest $bank_floor]
+proc latest_register {pins} {
+    set latest 0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+puts [format "latest register clock at SS %.1f ps before the banks" [latest_register $register_clock_pins]]
 
+# Feeds and a buffer for each bank
+set bank_feeds {}
 dict for {name port} $banks {
-    set bank [$block findInst $name]
-    set bank_pin [$bank findITerm clk]
+    set bank_pin [[$block findInst $name] findITerm clk]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
 
     # Crossbar register clocked first, and the nets above its gate
@@ -124,47 +135,103 @@ dict for {name port} $banks {
         incr gate
     }
     if {$gate == [llength $nets]} { set gate 0 }
-    set feeds [lrange $nets $gate+1 $gate+3]
+    set feeds [lrange $nets $gate+1 $gate+4]
     set feeds [lmap net $feeds { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
     if {![llength $feeds]} { fail_stage "no tree net above the gate of [$first getName]" }
 
-    # Each feed and size in turn
+    # Branch of two buffers
+    # The first stands by the feed net and drives the wire to the bank, so that the tree net gains only a pin and a
+    # short stub. Hung straight on the tree, that wire delayed every register below the feed net by up to 14 ps.
+    # The second stands by the bank and drives its clock pin.
     $bank_pin connect [lindex $feeds 0]
     set box [$bank_pin getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    insert_buffer -buffer_cell [lindex $bank_clock_cells 0] -load_pins [get_pins $name/clk] -location $location \
-        -buffer_name bank_clock -net_name bank_clock
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -buffer_cell [lindex $bank_clock_cells 0] -load_pins [get_pins $name/clk] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name bank_clock \
+        -net_name bank_clock
     set buffer [net_driver [$bank_pin getNet]]
+    insert_buffer -buffer_cell $bank_branch_cell -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name bank_branch \
+        -net_name bank_branch
+    set branch [net_driver [[$buffer findITerm A] getNet]]
+    set spots {}
+    foreach net $feeds {
+        set spot {}
+        set distance Inf
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $branch} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$gap < $distance} {
+                set spot [list $x $y]
+                set distance $gap
+            }
+        }
+        if {![llength $spot]} { fail_stage "no pin of [$net getName] has a place" }
+        dict set spots [$net getName] $spot
+    }
+    dict set bank_feeds $name [list $branch $buffer $inputs $feeds $spots]
+}
+
+# Each feed and size in turn
+proc hang_bank {name branch buffer inputs feeds spots} {
     set choices {}
     foreach net $feeds {
-        foreach cell $bank_clock_cells {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $net
+        $branch setLocation {*}[dict get $spots [$net getName]]
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $net
+        estimate_parasitics -placement
+        set latest [latest_register $::register_clock_pins]
+        foreach cell $::bank_clock_cells {
             $buffer swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
             set slack [bank_hold_slack $inputs]
             set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-            lappend choices [list $arrival $slack $net $cell]
-            puts [format "bank %s from %s by %s: hold %.1f ps at FF, clock at SS %.1f ps" $name [$net getName] \
-                $cell $slack $arrival]
+            lappend choices [list $arrival $slack $net $cell $latest]
+            puts [format "bank %s from %s by %s: hold %.1f ps at FF, clock at SS %.1f ps, latest register %.1f ps" \
+                $name [$net getName] $cell $slack $arrival $latest]
         }
     }
-    set allowed [lmap choice $choices { expr {[lindex $choice 0] >= $bank_floor ? $choice : [continue]} }]
-    if {![llength $allowed]} { fail_stage "every feed of $name clocks it earlier than $bank_floor ps" }
-    set meeting [lmap choice $allowed { expr {[lindex $choice 1] >= $bank_hold_target ? $choice : [continue]} }]
+    set allowed [lmap choice $choices {
+        expr {[lindex $choice 0] >= [lindex $choice 4] - $::bank_skew_budget ? $choice : [continue]}
+    }]
+    if {![llength $allowed]} { fail_stage "every feed of $name clocks it more than $::bank_skew_budget ps early" }
+    set meeting [lmap choice $allowed { expr {[lindex $choice 1] >= $::bank_hold_target ? $choice : [continue]} }]
     if {[llength $meeting]} {
         set choice [lindex [lsort -real -decreasing -index 0 $meeting] 0]
     } else {
         set choice [lindex [lsort -real -decreasing -index 1 $allowed] 0]
     }
-    lassign $choice arrival slack net cell
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    lassign $choice arrival slack net cell latest
+    $branch setLocation {*}[dict get $spots [$net getName]]
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    puts [format "bank %s takes %s by %s: hold %.1f ps at FF, clock at SS %.1f ps" $name [$net getName] $cell \
-        $slack $arrival]
+    puts [format "bank %s takes %s by %s: hold %.1f ps at FF, clock at SS %.1f ps, latest register %.1f ps" \
+        $name [$net getName] $cell $slack $arrival $latest]
 }
+
+# Banks hung later load the tree too, so every bank is checked again with all of them in place, and one that
+# leads the latest register by more than the budget is hung again.
+set pending [dict keys $bank_feeds]
+for {set round 1} {$round <= 3 && [llength $pending]} {incr round} {
+    foreach name $pending {
+        hang_bank $name {*}[dict get $bank_feeds $name]
+    }
+    estimate_parasitics -placement
+    set latest [latest_register $register_clock_pins]
+    set pending {}
+    dict for {name feed} $bank_feeds {
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        if {$arrival < $latest - $bank_skew_budget} { lappend pending $name }
+    }
+    puts [format "banks, round %d: latest register %.1f ps, %d banks lead it by more than %d ps" $round $latest \
+        [llength $pending] $bank_skew_budget]
+}
+if {[llength $pending]} { fail_stage "banks [join $pending {, }] lead the latest register by more than the budget" }
+estimate_parasitics -placement
+puts [format "latest register clock at SS %.1f ps with the banks" [latest_register $register_clock_pins]]
 detailed_placement
 estimate_parasitics -placement
 
