@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage worth recording. Timing is setup
 and hold slack at the slow and fast corners, in ps, with 5% derates and the
 locked uncertainty. Figures marked (est.) come from the flow's own placement
-or routing estimates, (so) from the sign-off command. Every figure that rests
+or routing estimates, (so) from the sign-off command, and (table) from the
+hold table on sign-off's extraction. Every figure that rests
 on the SRAM's typical-only view is an estimate. Area is standard cells and
 banks, in um2. Wall time and peak memory are for the stage named.
 ``signoff.csv`` holds the main figures of the last whole sign-off run, as
@@ -157,3 +158,63 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,457 cells, 5,618 banks
      - make signoff 47 min
      - ``r16_release.rst``
+   * - R17a
+     - as R16, chains along the tree, banks on a buffer
+     - GDS, sign-off slack
+     - +86.6 (so)
+     - 0
+     - +4.8 (so)
+     -
+     -
+     - 70,796 synth
+     -
+     - to GDS about 6 min
+     - ``r17_hold_padding.rst``
+   * - R17c
+     - R17a, bank hold target 20 ps, setup repairs after the tree at 100 ps
+     - GDS, sign-off slack and IR, clock check fails
+     - +123.6 (so)
+     - 0
+     - +5.0 (so)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R17e
+     - R17c, placement and tree as 1.0
+     - GDS, clock check fails
+     - +115.2 (est.)
+     - 0
+     - +5.7 (table)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R17i
+     - R17e, a two-buffer branch for each bank
+     - GDS, clock check and hold table
+     - +121.0 (est.)
+     - 0
+     - +5.4 (table)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R18
+     - as R17i, clean checkout of 3d210e4
+     - GDS, make signoff, PASS
+     - +133.9 (so)
+     - 0
+     - +5.4 (so)
+     - 51 edges with free tracks
+     - 0
+     - 70,796 synth, 77,842 placed
+     - 13,827 cells, 5,618 banks
+     - make signoff 57 min
+     - ``r18_signoff.rst``
