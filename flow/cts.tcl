@@ -68,9 +68,8 @@ estimate_parasitics -placement
 # registers needed hold cells on most of its 75 inputs. Each bank therefore gets a branch of its own fed from the
 # tree ahead of the registers' clock gate. Its feed net, one of the four above the gate, and the size of its last
 # buffer are chosen as the latest arrival that leaves the bank's inputs 20 ps of hold slack at FF and keeps the
-# bank within a skew budget of the latest register at SS. The setup repair that follows swaps some crossbar registers to faster cells,
-# which took up to 10 ps of that slack on one layout. The skew budget leaves 15 ps of the 80 ps limit to the routed
-# tree.
+# bank within a skew budget of the latest register at SS. The setup repair that follows took up to 10 ps of that
+# slack at one bank on one layout. The skew budget leaves 15 ps of the 80 ps limit to the routed tree.
 set bank_hold_target 20
 set bank_skew_budget 65
 set bank_clock_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_SL

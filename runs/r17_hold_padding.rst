@@ -66,8 +66,9 @@ Trials
 
 R17a used one buffer at the bank, a hold target of 10 ps and the old setup
 margin of 50 ps. The hold repair still put 120 delay cells in front of
-bank pins, 86 of them at F1, whose crossbar registers the setup repair had
-swapped to faster cells after the bank was hung. Sign-off's slack check gave
+bank pins, 86 of them at F1, whose inputs had kept 11.3 ps before the setup
+repair that runs between the bank step and the hold repair. We did not
+trace what that repair changed on F1's paths. Sign-off's slack check gave
 +86.6 ps of setup at SS, under the 90 ps floor. The worst paths were set by
 the tree: ``u_gen.active_phase[2]`` (clock at 235.6 ps at SS) into
 ``u_gen.u_s_imag_dot.low_product[1][16]`` (205.3 ps). This tree differed
