@@ -530,9 +530,11 @@ does in the middle of traffic is stated in ``interface.rst``.
 
 The two modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift
 (``scan_mode`` = 1, ``scan_en`` = 1). Full scan uses 16 chains balanced to
-within one flop, stitched after placement, and only the reset synchronizers'
-flops stay off the chains. Clock gating is used throughout through
-``qrd_clock_gate``, whose test enable is ``scan_en``. Every gate's enable
+within one flop, and only the reset synchronizers' flops stay off the chains.
+The chains are stitched by location after the first placement and stitched
+again along the clock tree once it is built (see Clock tree). Clock gating
+is used throughout through ``qrd_clock_gate``, whose test enable is
+``scan_en``. Every gate's enable
 includes its domain's synchronized reset, so a synchronous reset reaches the
 flops behind it. ``scan_mode`` is static: it changes only with both clocks
 stopped, and both resets are applied after leaving shift. Chains that cross
@@ -563,15 +565,17 @@ the 10% derate of its typical-only view, so the read data is registered
 beside each bank before it enters the crossbar. Each bank's address, data and
 enables come from the crossbar's output registers 40 to 80 um away, because
 the macro's view asks 50 ps of hold at every corner. The plan was for that
-wire to supply most of the hold time, but on the signed-off layout (run R15)
-it gives only 3 to 8 ps of the 50 at FF. The registers' clock-to-output and
-720 delay cells of the flow's hold repair give the rest, and every bank
-input keeps 11 to 30 ps of hold slack.
+wire to supply most of the hold time, but at FF it gives only 3 to 8 ps of
+the 50 (run R15, where 720 delay cells gave the rest). The bank is now
+clocked ahead of those registers instead (see Clock tree), and on the
+signed-off layout (run R18) every bank input keeps 10 to 27 ps of hold slack
+with 23 delay cells in front of the bank pins.
 
-On the signed-off layout the worst setup path keeps 104 ps at SS. It is the
-back-substitution unit's rounding stage, a 40-bit add with its saturation,
-so the stage budget above holds with margin. The worst hold end at FF is a
-scan chain hop with 4.5 ps.
+On the signed-off layout (run R18) the worst setup path keeps 133.9 ps at
+SS. It runs in the generation cell, from ``u_gen.active_phase_one`` into a
+product register of ``u_gen.u_s_imag_dot``, so the stage budget above holds
+with margin. The worst hold end at FF is a
+scan chain hop in the output reader with 5.4 ps, in both modes.
 
 The stream ports have 400 ps of external delay and the links 350 ps, which
 leaves 600 ps or more inside the block. Every stream, link and ring data or
@@ -634,12 +638,62 @@ from where one tree bounded in skew reaches every register and the SRAM
 clock pins. The limits are 350 ps of insertion and 80 ps of skew, measured in
 func mode.
 
-As built (run R15), the tree of ``clk`` has SLVT buffers and no inverters,
-bounded at 40 ps of skew and 70 ps of sink slew by the tree builder. It
-reaches its 19,377 sinks, the eight bank clock pins among them, in 199.2 to
-246.3 ps at SS (47.1 ps of skew) and 130.5 to 158.4 ps at FF (27.9 ps), and
-the banks' clock pins lie within that spread (217.9 to 244.4 ps at SS). The
-ring domain's tree reaches its registers in 81.9 to 126.9 ps at SS.
+Clock tree
+----------
+
+The tree of ``clk`` is built after placement from SLVT buffers with no
+inverters, bounded at 40 ps of skew and 70 ps of sink slew by the tree
+builder, and the ring domain gets a small tree of its own. Two parts of the
+clock structure are then our own, both meant to keep hold from needing
+delay cells: each bank's clock branch, and the order of the scan chains.
+
+Bank clocks. A bank's address, data and enables are launched by crossbar
+registers behind that bank's clock gates, and the bank's view asks 50 ps of
+hold. At FF the registers' clock to output and the wire give about 35 ps,
+so a bank clocked with its registers misses hold on most of its 75 inputs.
+Release 1.0 clocked each bank beside the nearest register's leaf, 10 to
+36 ps after its crossbar registers, and needed 720 delay cells at the bank
+pins. Now each bank has a branch of its own, fed from one of the four tree
+nets above the clock gate of its earliest crossbar register (the gate's own
+input net, its parent, and so on). A BUFx16f beside the feed net's pin
+nearest the bank drives the wire, so the tree net gains only a pin, and a
+last buffer beside the bank drives its clock pin. The flow tries every feed
+with eight sizes of the last buffer and keeps the latest bank clock that
+leaves the bank's inputs 20 ps of hold at FF and lies no more than 65 ps
+before the latest register at SS, which keeps 15 ps of the 80 ps skew limit
+for the routed tree. On run R18 the banks are clocked at 187.2 to 201.7 ps at
+SS and 117.0 to 124.7 ps at FF, 11 to 22 ps ahead of their earliest crossbar
+register at FF, and 23 delay cells stand in front of bank pins.
+
+The price is setup on the bank's input paths, which lose what the clock
+gains, while the read stage gains it. The address, enable and write data
+paths would have lost 24 to 56 ps at SS by the clock alone, which is how
+much earlier each bank is clocked than in R15. They keep at least
+621 ps (R15: 559 ps), because the delay cells that padded them in R15,
+78 to 122 ps of cells at FF on the worst path of each bank, are gone, which
+gave back more than the clock took. Every bank path keeps 512 ps or
+more (``runs/r18_bank_paths.rst``), where 400 ps were allowed for this
+change.
+
+Scan chains. The chains are stitched by location after the first
+placement, before the tree exists, so most hops joined flops behind
+different clock gates. A hop inside one leaf net keeps 13 ps or more at FF
+without help, because SDFHx1's clock to QN (29 to 34 ps) covers the SI hold
+time and the 10 ps uncertainty, but a hop onto a later branch also sees the
+skew between the leaves and the derate on both unshared clock paths. On
+release 1.0, 8,058 of the 12,165 hops between different gates were padded
+with 9,054 delay cells, and none of the 5,305 hops inside one leaf. The tree
+stage therefore stitches the chains again along the built tree, leaf by
+leaf, keeping the 16 chains of 1,218 to 1,219 flops, the ring domain's run
+with its two lockup latches, the synchronizer stages and the scan ports.
+On run R18, 18,183 of the 19,499 hops lie inside one leaf net, and
+81 delay cells pad hops.
+
+As built (run R18), ``clk`` reaches its 19,377 sinks, the eight bank clock
+pins among them, in 187.2 to 252.4 ps at SS (65.2 ps of skew) and 117.0 to
+164.3 ps at FF (47.3 ps). The earliest sinks are the banks, and the latest
+are word registers of the array's input buffers. The ring domain's tree
+reaches its registers in 89.4 to 126.8 ps at SS.
 
 Verification
 ------------

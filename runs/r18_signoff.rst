@@ -95,8 +95,8 @@ bank F0, whose own power dominates it, and moved by 0.002 mV.
 The banks are clocked 11 to 22 ps ahead of their earliest crossbar register
 at FF, and the worst hold slack at a bank input is 10.1 ps (L2). Every bank
 path keeps 512 ps or more at SS: the bank's input paths lost what its clock
-gained, but they keep at least 621 ps (R15: 559 ps), because the repairs
-swapped the crossbar registers to faster cells.
+gained, 24 to 56 ps, but they keep at least 621 ps (R15: 559 ps), because
+the delay cells that stood in them in R15 are gone.
 
 What was not checked, and what changed for the worse
 ----------------------------------------------------
