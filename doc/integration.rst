@@ -12,12 +12,17 @@ upstream peer, keeps 16 finished rows and can forward 16 rows downstream.
 These notes say what the chip around the macro has to provide and what it
 can rely on. The port protocols and the register map are in the
 Denbigh-QRD interface, and the arithmetic, floorplan and schedule in the
-Denbigh-QRD specification. Figures measured on the layout come from run R15,
-the ``make signoff`` run that signed the block off and recorded its figures.
-The release run R16 rebuilt the same layout, to the same DEF digest, and gave
-the same figures and tables. Sizes that come straight
-from the flow's settings, such as layers, strap widths and budgets, are not
-run figures.
+Denbigh-QRD specification.
+
+This is release 1.1. It lays out the frozen RTL of release 1.0 again on the
+same outline, with the scan chains stitched along the clock tree and a
+separate clock branch for each bank, so that hold is met with 461 delay cells
+(run R18) where release 1.0 needed 10,540 (run R15). Figures measured on the
+layout come from run R18, the ``make signoff`` run from a clean checkout that
+signed release 1.1 off and recorded its figures. The release run R19 built
+release 1.1, and its layout is that of R18. Figures given for release 1.0 are
+those of run R15. Sizes that come straight from the flow's settings, such as
+layers, strap widths and budgets, are not run figures.
 
 Hand-off views
 --------------
@@ -125,11 +130,13 @@ edges, on a 0.096 um pitch. Pins keep clear of the stretches that the banks
 and their halos cover, and each edge has its pins in the channel between its
 two banks and beyond the banks. ``clk`` and ``ring_clk`` are fixed at
 x = 96.684, the middle of the south and north edges, and the pin placer
-places every other pin. The positions here are those of run R15's routed
+places every other pin. The positions here are those of run R18's routed
 database. The pin placer places them again in every run, from the netlist
-and the floorplan alone, and R14 and R15 gave the same positions to the
-last digit. The abstract of the release is the reference for exact
-positions.
+and the floorplan alone, and R15 and R18 gave the same positions to the
+last digit. The abstract of run R18 is identical to that of release 1.0
+(run R15), every pin and obstruction included, so a chip floorplan made for
+release 1.0 needs no change. The abstract of the release is the reference
+for exact positions.
 
 ======================================================  =====  =====  =====  ==================================================
 port                                                    dir    edge   layer  span along the edge (um)
@@ -252,11 +259,20 @@ Clocks
 ``clk`` is the 1.0 GHz compute clock and enters at the middle of the south
 edge. The streams and both peer links are synchronous to it. From the pin a
 trunk runs to the centre of the die, and from there one tree of SLVT buffers,
-with no inverters, reaches every register and the clock pins of the eight
-banks. Each bank is clocked from a buffer of its own beside the leaf buffer
-of the nearest register, which puts it at the depth of the registers
-around it. The tree is built to at most 350 ps of insertion delay and 80 ps
-of skew at every ``clk`` sink, measured in func mode.
+with no inverters, reaches every register. The tree is built to at most
+350 ps of insertion delay and 80 ps of skew at every ``clk`` sink, measured
+in func mode.
+
+Each bank is clocked from a branch of its own. The branch leaves the tree
+above the clock gate of the bank's earliest crossbar register, where a
+BUFx16f drives the wire to a last buffer beside the bank. It clocks the bank
+ahead of the crossbar registers that drive its address, data and enables
+(by 11 to 22 ps at FF on run R18). The lead covers the part of the bank's
+input hold time that those registers and their wires leave short. The eight
+bank clock pins are therefore the earliest ``clk`` sinks, which is why the
+skew at SS rose from 47.1 ps on run R15 to 65.2 ps on run R18. The Clock
+tree section of the Denbigh-QRD specification says how each branch is
+chosen.
 
 ``ring_clk`` is the 100 MHz clock of the register ring. It enters at the
 middle of the north edge and is asynchronous to ``clk``. Its domain is small
@@ -279,20 +295,21 @@ stopped. The multiplexer needs no glitch-free switching, because
 ``scan_mode`` changes only with both clocks stopped. In func the constraints hold
 ``scan_mode`` at 0, which removes the ``clk`` arc of the multiplexer.
 
-The figures below are from run R15. Those of ``clk`` come from
-``make check-clocks`` on the signed-off DEF with sign-off's extraction, and
-those of ``ring_clk`` from the clock latency report of the two hand-off model
+The figures below are from run R18. The insertion delays and skew of ``clk``
+come from ``make check-clocks`` on the signed-off DEF with sign-off's
+extraction, its mean arrival from sign-off's report, and the figures of
+``ring_clk`` from the clock latency report of the two hand-off model
 sessions.
 
 ==========================================================  =======  =======  ======
-figure (run R15, func mode)                                 SS       FF       limit
+figure (run R18, func mode)                                 SS       FF       limit
 ==========================================================  =======  =======  ======
-``clk`` insertion delay, earliest sink                      199.2    130.5
-``clk`` insertion delay, latest sink                        246.3    158.4    350 ps
-``clk`` skew over every sink                                47.1     27.9     80 ps
-``clk`` mean arrival at the registers (budgets' reference)  211.6    134.8
-``ring_clk`` insertion delay, earliest sink                 81.9     53.2
-``ring_clk`` insertion delay, latest sink                   126.9    78.8
+``clk`` insertion delay, earliest sink (a bank)             187.2    117.0
+``clk`` insertion delay, latest sink                        252.4    164.3    350 ps
+``clk`` skew over every sink                                65.2     47.3     80 ps
+``clk`` mean arrival at the registers (budgets' reference)  215.2    137.5
+``ring_clk`` insertion delay, earliest sink                 89.4     55.7
+``ring_clk`` insertion delay, latest sink                   126.8    78.5
 ==========================================================  =======  =======  ======
 
 Resets
@@ -423,28 +440,32 @@ The reset pins have the bounds given under Resets, and ``scan_mode`` and
 port 2 ns in and out against the 10 ns shift clock.
 
 The table gives the arcs of the two timing models for one input and one
-output of each interface, from run R15. Values are read at the first input
-transition of each table and, for outputs, at 4 fF. The clock-to-output
-delay is the slowest at SS and the fastest at FF.
+output of each interface, from run R18. Values are read at the first input
+transition of each table and, for outputs, at 4 fF, or at the table's first
+load where that is above 4 fF (``s_axis_tready``, ``up_credit`` and
+``dn_data[0]``). Setup and hold are the larger of the rise and fall
+constraints. The clock-to-output delay comes from the late arc (the timing
+group without an ``sdf_cond``), its slower edge at SS and its faster edge at
+FF.
 
 ===============  =====================  ============  ===============  =======  =======
 interface        pin                    clock         arc              SS       FF
 ===============  =====================  ============  ===============  =======  =======
-input stream     ``s_axis_tdata[0]``    ``clk``       setup            -39.0    -45.1
-input stream     ``s_axis_tdata[0]``    ``clk``       hold             107.1    87.0
-input stream     ``s_axis_tready``      ``clk``       clock to output  346.3    203.6
-output stream    ``m_axis_tready``      ``clk``       setup            125.2    45.0
-output stream    ``m_axis_tready``      ``clk``       hold             108.4    85.3
-output stream    ``m_axis_tdata[0]``    ``clk``       clock to output  307.3    188.2
-upstream link    ``up_data[0]``         ``clk``       setup            -48.6    -51.0
-upstream link    ``up_data[0]``         ``clk``       hold             129.0    94.4
-upstream link    ``up_credit``          ``clk``       clock to output  324.4    193.2
-downstream link  ``dn_ready``           ``clk``       setup            108.5    42.2
-downstream link  ``dn_ready``           ``clk``       hold             110.9    85.1
-downstream link  ``dn_data[0]``         ``clk``       clock to output  315.2    189.4
-register ring    ``ring_in_data[0]``    ``ring_clk``  setup            211.8    104.9
-register ring    ``ring_in_data[0]``    ``ring_clk``  hold             32.2     30.3
-register ring    ``ring_out_data[0]``   ``ring_clk``  clock to output  249.3    137.1
+input stream     ``s_axis_tdata[0]``    ``clk``       setup            -34.3    -43.0
+input stream     ``s_axis_tdata[0]``    ``clk``       hold             101.8    84.7
+input stream     ``s_axis_tready``      ``clk``       clock to output  296.4    180.5
+output stream    ``m_axis_tready``      ``clk``       setup            109.8    37.8
+output stream    ``m_axis_tready``      ``clk``       hold             103.1    84.8
+output stream    ``m_axis_tdata[0]``    ``clk``       clock to output  309.0    189.2
+upstream link    ``up_data[0]``         ``clk``       setup            -45.2    -50.7
+upstream link    ``up_data[0]``         ``clk``       hold             128.4    95.4
+upstream link    ``up_credit``          ``clk``       clock to output  345.5    205.6
+downstream link  ``dn_ready``           ``clk``       setup            100.4    37.9
+downstream link  ``dn_ready``           ``clk``       hold             117.0    90.2
+downstream link  ``dn_data[0]``         ``clk``       clock to output  308.4    186.7
+register ring    ``ring_in_data[0]``    ``ring_clk``  setup            210.9    104.2
+register ring    ``ring_in_data[0]``    ``ring_clk``  hold             32.5     30.7
+register ring    ``ring_out_data[0]``   ``ring_clk``  clock to output  229.4    126.6
 ===============  =====================  ============  ===============  =======  =======
 
 Power grid
@@ -490,10 +511,11 @@ its own Liberty power plus 3 mW. The bank power rests on the SRAM's
 typical-only view, and these figures are estimates.
 
 =================================  ===================  =====
-figure (run R15, func mode)        value                limit
+figure (run R18, func mode)        value                limit
 =================================  ===================  =====
-power at the workload              59.6 mW
+power at the workload              59.8 mW
 of which the eight banks           46.6 mW
+of which the clock tree            3.8 mW
 static IR drop on ``VDD``          0.83% (5.84 mV)      3%
 static IR drop on ``VSS``          0.81% (5.67 mV)      3%
 =================================  ===================  =====
@@ -547,8 +569,10 @@ flow keeps these areas:
      - 5 um band, 40 um from the pin edge
      - toward the array, for the crossbar registers that drive the bank's
        address, data and enables. Their wires were planned to give most of
-       the bank's input hold time, but at FF they give 3 to 8 ps of the 50,
-       and delay cells give the rest (run R15).
+       the bank's input hold time, but at FF they give 3 to 8 ps of the 50
+       (runs R15 and R18). The bank's hold now comes from its clock
+       branch (see Clocks), and run R18 has 23 delay cells at bank pins
+       (run R15: 720).
 
 The register areas are inclusive, and other cells may share them. They matter
 to the chip only for an ECO inside the block.
@@ -710,20 +734,26 @@ Scan
 
 Shift is the only test mode. Every flop but the eight of the two reset
 synchronizers is a scan flop on one of 16 chains, which differ in length by
-at most one flop. The chains are stitched after the first placement, by
-location, and each chain starts and ends near the north edge. In shift mode
-the constraints give every port 2 ns in and out against the 10 ns ``clk``,
-the tester holds every other pin steady, and the reset pins reach the flops
-directly through the synchronizers' bypass.
+at most one flop. The chains are stitched twice. The first stitch, after the
+first placement, orders them by location. Once the clock tree is built they
+are stitched again along the tree, leaf by leaf, so that most hops join two
+flops on the same leaf net and need no hold cells. The second stitch keeps
+the number and balance of the chains, the scan ports and the ring domain's
+run with its two lockup latches, and its chains are the ones in the
+netlist. In shift mode the constraints give every port 2 ns in and out
+against the 10 ns ``clk``, the tester holds every other pin steady, and the
+reset pins reach the flops directly through the synchronizers' bypass.
 
 The ring domain's flops form one run in the middle of one chain, and every
 chain starts and ends on ``clk`` flops. A lockup latch stands at each
 change of clock along that chain, where it passes from the compute clock's
 flops to the ring domain's and where it passes back. The latch is inserted
-as a ``DLLx1_ASAP7_75t_L``, clocked by the launching flop's clock and open
-while that clock is low, so the next flop's hold is met whatever the skew
-between the two subtrees in shift. Timing repair may resize it, and on R15
-the two latches came out as a DLLx1 of the SLVT set and a DLLx2.
+as a ``DLLx1_ASAP7_75t_L`` beside the launching flop, clocked from that
+flop's leaf net and open while its clock is low, so the next flop's hold is
+met whatever the skew between the two subtrees in shift. Timing repair may
+resize it, and on run R18 the two latches came out as DLLx3, one of the SLVT
+set (into the ring domain) and one of the LVT set (out of it). On run R15
+they were a DLLx1 of the SLVT set and a DLLx2.
 
 The RTL ties ``scan_out`` to 0, because the chains exist only after
 stitching, and the stitch replaces each tie cell with a buffer from the last
@@ -731,31 +761,35 @@ flop of its chain. An RTL simulation therefore sees ``scan_out`` at 0, and
 only the netlist shifts. An equivalence check of the RTL against the netlist
 must leave ``scan_out`` out, as ``make equiv`` does.
 
-The stitch gives the scan ports to the chains in order of position along the
-north edge, and ``scan_in[i]`` does not in general feed ``scan_out[i]``. The
-pairs below are those of run R15 and follow from its pin order. The chain
-report of run R15 (``build/qrd/scan_chains.txt``) lists every chain with its
-flops in order and is the reference for test.
+Both stitches give the scan ports to the chains in order of position along
+the north edge, and ``scan_in[i]`` does not in general feed ``scan_out[i]``.
+The pairs below are those of run R18 and follow from its pin order. That
+order is release 1.0's, so run R15 had the same pairs, but the second stitch
+moved the ring domain's run to another chain and changed the length of two
+chains by one flop. The chain report that the clock tree stage writes for
+run R18 (``build/qrd/scan_chains_cts.txt``) lists every chain with its flops
+in order and is the reference for test. ``build/qrd/scan_chains.txt`` still
+holds the first stitch's chains, which the netlist no longer has.
 
 ================  =================  ===============  =============================================
-scan_in           scan_out           flops (R15)      note
+scan_in           scan_out           flops (R18)      note
 ================  =================  ===============  =============================================
 ``scan_in[9]``    ``scan_out[1]``    1,218
 ``scan_in[8]``    ``scan_out[2]``    1,218
 ``scan_in[7]``    ``scan_out[3]``    1,218
-``scan_in[6]``    ``scan_out[4]``    1,218
+``scan_in[6]``    ``scan_out[4]``    1,219            the ring domain's run and both lockup latches
 ``scan_in[5]``    ``scan_out[5]``    1,218
 ``scan_in[4]``    ``scan_out[6]``    1,219
 ``scan_in[3]``    ``scan_out[7]``    1,219
 ``scan_in[2]``    ``scan_out[8]``    1,219
-``scan_in[1]``    ``scan_out[9]``    1,219
+``scan_in[1]``    ``scan_out[9]``    1,218
 ``scan_in[15]``   ``scan_out[14]``   1,219
 ``scan_in[14]``   ``scan_out[15]``   1,219
 ``scan_in[13]``   ``scan_out[0]``    1,219
 ``scan_in[12]``   ``scan_out[10]``   1,219
 ``scan_in[11]``   ``scan_out[11]``   1,219
 ``scan_in[10]``   ``scan_out[12]``   1,219
-``scan_in[0]``    ``scan_out[13]``   1,219            the ring domain's run and both lockup latches
+``scan_in[0]``    ``scan_out[13]``   1,219
 ================  =================  ===============  =============================================
 
 Estimates from the SRAM view
@@ -769,11 +803,12 @@ flow uses it at both corners. Every figure that rests on it is an estimate:
   table (``make bank-table``) and every bank arc inside the two timing
   models rest on the typical view.
 - Hold at the bank inputs. The view asks 50 ps of hold at every corner. At
-  FF the block meets it with the typical view, through the wire from the
-  crossbar registers and hold cells in the channels, and the fast-corner
-  hold table (``make hold-table``) lists those paths. The chip must check
-  hold at the bank inputs again with its SRAM's own fast view, and a miss
-  there needs an ECO inside the block.
+  FF the block meets it with the typical view by clocking each bank ahead of
+  its crossbar registers (see Clocks), with 23 delay cells at bank pins, and
+  every bank input keeps at least 10.1 ps of hold slack (run R18). The
+  fast-corner hold table (``make hold-table``) lists the worst path into
+  each bank. The chip must check hold at the bank inputs again with its
+  SRAM's own fast view, and a miss there needs an ECO inside the block.
 - Bank power. Sign-off counts each bank at its Liberty power plus 3 mW, so
   the power at the workload and the IR drop under Power grid are estimates.
 - Layout. The banks are empty cells in the GDS, and DRC and LVS took them as

@@ -170,6 +170,18 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      - to GDS about 6 min
      - ``r17_hold_padding.rst``
+   * - R17b
+     - R17a, bank hold target 20 ps, setup repairs after the tree at 100 ps
+     - GDS, flow timing only
+     - +117.7 (est.)
+     - 0
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
    * - R17c
      - R17a, bank hold target 20 ps, setup repairs after the tree at 100 ps
      - GDS, sign-off slack and IR, clock check fails
@@ -182,12 +194,60 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      -
      - ``r17_hold_padding.rst``
+   * - R17d
+     - R17c, tree skew bound 20 ps
+     - ECO database, flow timing only
+     - +101.8 (est.)
+     - 0
+     - +3.3 (est.)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
    * - R17e
      - R17c, placement and tree as 1.0
      - GDS, clock check fails
      - +115.2 (est.)
      - 0
      - +5.7 (table)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R17f
+     - R17e, bank buffer by the feed net
+     - tree stage, 297 cells at bank pins
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R17g
+     - R17e, banks timed again in rounds
+     - tree stage, stopped by its own check
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r17_hold_padding.rst``
+   * - R17h
+     - R17e, a two-buffer branch for each bank, three sizes
+     - GDS, clock check and hold table
+     - +129.1 (est.)
+     - 0
+     - +4.9 (table)
      -
      -
      - 70,796 synth

@@ -39,8 +39,8 @@ under the repair's 5 ps margin in 4,344 of 10,368 cases, and every hop with
 The tree stage now stitches the chains again once the tree is built, leaf
 by leaf along the tree (``flow/cts.tcl``, ``flow/scan.tcl``). It keeps the
 16 chains of 1,218 to 1,219 flops, the ring domain's run in the middle of
-the last chain with its two lockup latches, the synchronizer stages and the
-scan ports, and removes the 97 buffers and inverters that placement repair
+one chain with its two lockup latches, the synchronizer stages and the scan
+ports, and removes the 97 buffers and inverters that placement repair
 had put on hops alone. A model of the hops from R15's tree (the launch's
 early arrival less the capture's late arrival, with the common path's
 pessimism removed) predicted 151 of 19,498 hops under 8 ps, against 7,907
