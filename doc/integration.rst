@@ -20,7 +20,7 @@ separate clock branch for each bank, so that hold is met with 461 delay cells
 (run R18) where release 1.0 needed 10,540 (run R15). Figures measured on the
 layout come from run R18, the ``make signoff`` run from a clean checkout that
 signed release 1.1 off and recorded its figures. The release run R19 built
-release 1.1, and its layout is that of R18. Figures given for release 1.0 are
+release 1.1 to the same DEF digest as R18. Figures given for release 1.0 are
 those of run R15. Sizes that come straight from the flow's settings, such as
 layers, strap widths and budgets, are not run figures.
 

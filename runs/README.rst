@@ -278,3 +278,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,827 cells, 5,618 banks
      - make signoff 57 min
      - ``r18_signoff.rst``
+   * - R19
+     - release 1.1, clean checkout of 568725c
+     - GDS, make signoff with the release bars, PASS
+     - +133.9 (so)
+     - 0
+     - +5.4 (so)
+     - 51 edges with free tracks
+     - 0
+     - 70,796 synth, 77,842 placed
+     - 13,827 cells, 5,618 banks
+     - make signoff 53 min
+     - ``r19_release.rst``
