@@ -40,9 +40,13 @@ check-clocks:
 	$(PYTHON) scripts/clock_check.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(LIB_FILES)" --lefs "$(LEF_FILES)" \
 		$(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/clocks
 
-# SLVT share of the standard logic cells
+# Share of each threshold flavour by cells and by leakage, and the SLVT limit
+VT_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib))
+
 check-vt:
-	$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF)
+	$(PYTHON) scripts/vt_share.py $(LAYOUT_DEF) --libs "$(VT_LIBS)"
 
 # Worst slack and wire share on each bank's paths
 bank-table:
@@ -71,6 +75,7 @@ check-bad:
 	$(call expect_failure,check-clocks,LAYOUT_DEF=$(BAD_CASES)/long_clock.def CHECK_SDC=$(BAD_CASES)/clock.sdc \
 		SIGNOFF_PARASITICS=,^SS .* FAIL$$)
 	$(call expect_failure,check-vt,LAYOUT_DEF=$(BAD_CASES)/long_clock.def,^SLVT share 46)
+	$(call expect_failure,check-vt,LAYOUT_DEF=$(BAD_CASES)/vt_unknown_master.def,no leakage figure .*DFFHQNV2Xx1_ASAP7_75t_L)
 	$(call expect_failure,bank-table,LAYOUT_DEF=$(BAD_CASES)/bank_missing.def CHECK_SDC=$(BAD_CASES)/clock.sdc \
 		SIGNOFF_PARASITICS= BANK_TABLE=$(CHECKS)/bad/bank_paths.rst,no path found for F1 write data)
 	$(call expect_failure,hold-table,LAYOUT_DEF=$(BAD_CASES)/bank_tied.def CHECK_SDC=$(BAD_CASES)/clock.sdc \
