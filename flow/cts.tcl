@@ -237,8 +237,8 @@ estimate_parasitics -placement
 # Chains along the tree
 # The chains were stitched by location before the tree existed, so a hop often joins flops behind different clock
 # gates, and every such hop onto a later branch needed hold cells. A hop between flops on one leaf net keeps
-# 13 ps or more at FF without them. The chains are therefore stitched again in the order of the tree, leaf by
-# leaf, with the same lengths, ports and lockup latches.
+# 13 ps or more at FF without them. The chains are therefore stitched again in the order of the tree, gate by gate
+# and, for ungated flops, leaf by leaf, with the same lengths, ports and lockup latches.
 set flops [scan_flops]
 set domains [clock_domains $flops]
 

@@ -8,6 +8,10 @@ check_constraints
 
 # Global placement
 # The chains were stitched on the first placement, so this one goes on from it and keeps them short.
+# The row buffer's word registers get two sites of room on each side. Bit k of all 32 words of a half lands in
+# one cluster, so each word spans a column about 110 um tall west of the array, packed to 70% against 49% for the
+# core. The chains stitched along the tree cross that column once a word, and global routing overfilled it.
+set_placement_padding -instances [get_cells -hierarchical u_array.g_buffer*word_q*] -left 2 -right 2
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max

@@ -205,10 +205,14 @@ proc write_chain_report {path chains scan_ins scan_outs} {
 }
 
 # Order along the clock tree
-# Units are grouped by the clock net of their first flop. From each top net down, a net's own units are taken
-# nearest first from where the chain stands, and then its branches, nearest first by their centre. A hop then
-# stays inside one leaf, or goes to a neighbouring leaf of the same branch, so the two clock paths share all but
-# their last buffers.
+# Units are grouped by the clock net of their first flop, or by the output net of its clock gate where it has
+# one. From each top net down, a net's own units are taken nearest first from where the chain stands, and then its
+# branches, nearest first by their centre. A hop then stays behind one gate or inside one ungated leaf, or goes to
+# a neighbouring branch, so the two clock paths share all but their last buffers.
+# We take a gate's flops together rather than leaf by leaf, because the tree builder lays the leaves of a wide
+# gated register over one another. Each of the 64 words of the array's row buffer has 5 or 6 leaves spread over a
+# column about 110 um tall, and a chain pass for each leaf overfilled the vertical layers west of the array.
+# Hops between leaves of one gate keep hold about as well as hops inside a leaf.
 namespace eval tree_order {
     variable members {}
     variable branches {}
@@ -264,6 +268,17 @@ proc tree_order::visit {net} {
     }
 }
 
+# Place of the clock gate's output net in a clock path, or 0 where no gate drives the path
+proc gate_output {nets} {
+    set index 0
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { return $index }
+        incr index
+    }
+    return 0
+}
+
 proc order_along_tree {units} {
     set tree_order::members {}
     set tree_order::branches {}
@@ -272,7 +287,8 @@ proc order_along_tree {units} {
     set tops {}
     foreach unit $units {
         set inst [lindex $unit 0]
-        set nets [lmap net [lindex [clock_path $inst] 0] { $net getName }]
+        set path [lindex [clock_path $inst] 0]
+        set nets [lmap net [lrange $path [gate_output $path] end] { $net getName }]
         dict lappend tree_order::members [lindex $nets 0] $unit
         lassign [centre $inst] x y
         foreach net $nets parent [lrange $nets 1 end] {
