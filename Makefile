@@ -15,12 +15,19 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS := LVT SLVT
 CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
 	SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
-SLOW_LIBS := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+slow_libs = $(foreach vt,$(1),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+SLOW_LIBS := $(call slow_libs,$(VT_FLAVOURS))
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib
 LIB_FILES := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# Synthesis and placement map to LVT and SLVT. RVT joins at the clock tree stage, which gives it to every cell
+# with the slack for it, and every later stage, check and view reads all three flavours.
+TREE_SLOW_LIBS := $(call slow_libs,$(VT_FLAVOURS) RVT)
+TREE_LIB_FILES := $(TREE_SLOW_LIBS) $(MACRO_LIBS)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export LIB_FILES LEF_FILES
 

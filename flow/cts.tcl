@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-# The tree is built of SLVT buffers, which keep the insertion delay well under its cap for a few hundred cells
-# of the SLVT share, and of no inverters, so that every register sees the port's own edge. A leaf drives at most
-# 20 registers within 50 um.
-set clock_root_cell BUFx16f_ASAP7_75t_SL
-set clock_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The tree is built of LVT buffers, and of no inverters, so that every register sees the port's own edge. SLVT
+# buffers gave about 250 ps of insertion delay at SS and LVT ones about 300, both under the 350 ps cap, while RVT
+# ones went to about 380. A leaf drives at most 20 registers within 50 um.
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -sink_clustering_size 20 \
     -sink_clustering_max_diameter 50 {*}$::env(CTS_TOOL_OPTIONS)
 report_cts
@@ -398,6 +398,31 @@ hold_by_pin "register pins under the hold margin after the tree" $hold_margin
 
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
+
+# Threshold voltage by slack
+# Placement and the repair left every cell in LVT or SLVT. Each cell off the clock network and the synchronizers
+# now takes its RVT twin where its paths keep the setup margin, and an SLVT cell that can't takes its LVT twin
+# where it may. The banks' paths keep a margin of their own, since the banks' view is typical only. A path that a
+# new twin's input load slowed is mended one cell at a time, because a whole setup repair takes every path near
+# the margin apart again and gave SLVT back to 2,600 cells.
+source flow/vt.tcl
+unset_dont_use $late_vt_cells
+report_vt "before the threshold step"
+set vt_excluded [vt_fixed_cells $scan_sync_pattern]
+swap_by_slack {L SL} R $tree_setup_margin $bank_setup_margin $vt_steps $vt_excluded
+report_vt "after the step to RVT"
+swap_by_slack {SL} L $tree_setup_margin $bank_setup_margin $vt_steps $vt_excluded
+report_vt "after the threshold step"
+proc worst_slack_of {kind} {
+    with_output_to_variable report { report_worst_slack -$kind }
+    regexp {(-?[0-9.]+)\s*$} [string trim $report] -> slack
+    return $slack
+}
+repair_design
+if {[worst_slack_of max] < $tree_setup_margin} {
+    repair_timing -setup -setup_margin $tree_setup_margin -few_cells
+}
+
 # The kit's delay cells are barred with the other narrow cells. They are freed for hold repair alone, which then
 # needs about half as many cells.
 unset_dont_use $hold_cells
@@ -407,6 +432,7 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 bank_hold "bank inputs after hold repair"
+report_vt "after the repairs"
 
 # Checks
 check_placement -verbose

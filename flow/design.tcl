@@ -2,6 +2,9 @@
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+if {![info exists ::clock_tree_built] && [llength [get_lib_cells -quiet $late_vt_cells]]} {
+    set_dont_use $late_vt_cells
+}
 
 # The flow times scan shift beside the functional paths, so scan_en stays free here and the shift paths get their
 # hold repair. The sign-off modes hold it by case analysis.

@@ -114,8 +114,8 @@ foreach {mode value} {func 0 shift 1} {
     set_case_analysis $value [get_ports scan_en]
 }
 set_mode func
-if {[worst_slack_of max] < 0} {
-    repair_timing -setup
+if {[worst_slack_of max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 }
 
 set hold_margin 6
@@ -218,7 +218,7 @@ if {$violations} {
 }
 write_db $::env(RESULTS)/7_eco.odb
 write_def $::env(RESULTS)/7_eco.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::env(RESULTS)/7_eco.v
+write_verilog -remove_cells $filler_cells $::env(RESULTS)/7_eco.v
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

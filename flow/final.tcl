@@ -39,7 +39,7 @@ check_constraints
 # which have no logic.
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $::env(RESULTS)/6_final.v
+write_verilog -remove_cells $filler_cells $::env(RESULTS)/6_final.v
 
 # Timing on extracted wire
 # Sign-off extracts again with its own rules, so this parasitics file only serves the reports below.

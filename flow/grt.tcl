@@ -58,7 +58,7 @@ proc worst_slack_of {kind} {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 if {[worst_slack_of min] < 0} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_missed_only -setup_margin $setup_margin
@@ -67,6 +67,16 @@ if {[worst_slack_of min] < 0} {
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# SLVT back to LVT
+# The repair mends the paths that the routed estimate slowed mostly by SLVT twins, and each leaks six times its
+# LVT twin. An SLVT cell whose paths keep the margin on the routed estimate goes back to LVT. The twins share
+# their footprint and pins, so no wire changes.
+source flow/scan.tcl
+source flow/vt.tcl
+report_vt "after the repair"
+swap_by_slack {SL} L $route_setup_margin $bank_setup_margin $vt_steps [vt_fixed_cells $scan_sync_pattern]
+report_vt "after the step back to LVT"
 
 # Checks
 check_placement -verbose

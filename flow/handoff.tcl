@@ -33,9 +33,8 @@ if {$view eq "abstract"} {
         }
     }
     close $straps
-    set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-    write_verilog -remove_cells $fillers $out/qrd.v
-    write_verilog -include_pwr_gnd -remove_cells $fillers $out/qrd_pg.v
+    write_verilog -remove_cells $filler_cells $out/qrd.v
+    write_verilog -include_pwr_gnd -remove_cells $filler_cells $out/qrd_pg.v
     exit
 }
 

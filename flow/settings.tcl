@@ -35,13 +35,30 @@ set scan_sync_pattern {*sync*}
 set place_density 0.60
 
 # Timing repair
-# Setup repairs aim 50 ps past the clock at placement, and the hold repairs keep that much. Once the tree is
-# built they aim 100 ps past it. Sign-off has to keep 90 ps, its extraction has read 5 to 9 ps better than the
-# flow's on the routed block, and the worst paths are set by the tree's skew, which moved them by 15 ps between
-# two placements that differed only in two lockup latches.
+# Setup repairs aim 50 ps past the clock at placement, and the hold repairs keep that much. After the tree the
+# margins count back from the 50 ps that sign-off must keep at SS, by what each later stage took from the ends
+# with under 150 ps of slack on run R20k. Sign-off's extraction read every such end no more than 0.4 ps worse than
+# the flow's (13.6 ps better at the median), so the ECO aims 55 ps on the flow's. Detailed routing took 5.4 ps
+# from the median end and 41 ps or more from one in twenty, and global routing aims 60 ps, leaving that tail to
+# the ECO. The tree stage's estimate read the median end 6.9 ps and one in twenty 38 ps better than global
+# routing, and it aims 90 ps, leaving that tail to the global route's repair. The banks' view is typical only,
+# so their paths keep 450 ps at both stages, 50 ps over the 400 ps that the bank table asks.
 set setup_margin 50
-set tree_setup_margin 100
+set tree_setup_margin 90
+set route_setup_margin 60
+set bank_setup_margin 450
+set eco_setup_margin 55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DHL* ICGx*DC*}
+
+# Threshold voltage
+# RVT cells enter once the tree is built, when the threshold step sets each cell's flavour by its slack. Each step
+# takes the cells whose slack clears the margin by that much.
+set late_vt_cells {*_ASAP7_75t_R}
+set vt_steps {300 200 150 120 100 80 60 45 30 20 10 0}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_R}
 
 # Routing
 set min_signal_layer M2

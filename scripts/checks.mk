@@ -37,7 +37,7 @@ xsim:
 
 # Clock insertion delay and skew at the slow and fast corners
 check-clocks:
-	$(PYTHON) scripts/clock_check.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(LIB_FILES)" --lefs "$(LEF_FILES)" \
+	$(PYTHON) scripts/clock_check.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(TREE_LIB_FILES)" --lefs "$(LEF_FILES)" \
 		$(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/clocks
 
 # Share of each threshold flavour by cells and by leakage, and the SLVT limit
@@ -50,7 +50,7 @@ check-vt:
 
 # Worst slack and wire share on each bank's paths
 bank-table:
-	$(PYTHON) scripts/bank_paths.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(LIB_FILES)" --lefs "$(LEF_FILES)" \
+	$(PYTHON) scripts/bank_paths.py --def $(LAYOUT_DEF) --sdc $(CHECK_SDC) --libs "$(TREE_LIB_FILES)" --lefs "$(LEF_FILES)" \
 		$(if $(SIGNOFF_PARASITICS),--parasitics $(SIGNOFF_PARASITICS)) --work $(CHECKS)/bank_paths --out $(BANK_TABLE)
 
 # Worst hold ends of both modes, delay cells, chain hops and bank input paths at the fast corner

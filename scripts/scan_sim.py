@@ -20,7 +20,7 @@ SEQUENTIAL_DELAY_NS = 0.05
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
 KIT_SUFFIX = "_ASAP7_75t_R"
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "R")
 
 
 class Failure(Exception):
@@ -34,7 +34,7 @@ def module_names(path):
 
 
 def write_models(kit_dir, bench_models, out_dir):
-    """Copies of the kit's RVT models, renamed for the L and SL flavours, with a delay on every flop output."""
+    """Copies of the kit's RVT models for each flavour, with a delay on every flop output."""
     out_dir.mkdir(parents=True, exist_ok=True)
     kept_by_bench = set()
     for path in bench_models:
