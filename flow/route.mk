@@ -12,9 +12,9 @@ export SHIFT_SDC
 ROUTE_COMMON := $(FLOW_COMMON) $(SHIFT_SDC)
 
 # Sequential libraries of the stages after the tree
-# With scan_en at 1 the condition on the kit's clock gate arc holds, and the timer then passes no edge through a
-# gate, so that shift leaves every gated flop untimed. These stages read copies without that condition, the same
-# that the hold table reads. In func scan_en is 0 and the condition never holds, so both modes read the copies.
+# With scan_en at 1 the condition on the kit's clock gate arc holds, and OpenSTA then passes no edge through a
+# gate. Sign-off and the hold table time shift with that condition removed, and these stages read the same copies,
+# so that every timer sees one view of the gates. The layout tool's timer passed the edge with the kit's view too.
 GATE_LIB_DIR := $(BUILD)/liberty
 SEQ_LIBS := $(foreach lib,$(TREE_SLOW_LIBS) $(FAST_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 gate_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
