@@ -87,14 +87,22 @@ proc worst_slack_of {kind} {
     return $slack
 }
 
-proc hold_misses {margin} {
+proc hold_misses {margin port_margin} {
     set banks [get_cells -filter "ref_name == fakeram_256x64" *]
     set ends [concat [all_registers -data_pins] [all_registers -async_pins] \
         [get_pins -of_objects $banks -filter "direction == input"]]
+    set inputs {}
+    foreach port [all_inputs] { dict set inputs [get_full_name $port] 1 }
     set misses {}
     foreach pin $ends {
         set slack [get_property $pin slack_min]
-        if {$slack ne "INF" && $slack ne "" && $slack < $margin} { lappend misses $pin }
+        if {$slack eq "INF" || $slack eq "" || $slack >= max($margin, $port_margin)} continue
+        if {$slack < $margin} {
+            lappend misses $pin
+            continue
+        }
+        set path [lindex [find_timing_paths -path_delay min -to $pin -scenes {func_fast shift_fast}] 0]
+        if {[dict exists $inputs [get_full_name [get_property $path startpoint]]]} { lappend misses $pin }
     }
     return $misses
 }
@@ -118,13 +126,18 @@ if {[worst_slack_of max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 }
 
+# Port budgets count from a register whose clock arrives at the mean. Sign-off picks that register at each
+# corner, but this session reads each mode's constraints once for both corners, and its register was clocked
+# 4.2 ps after sign-off's at FF, so that a scan_in path met hold by 7.3 ps here and by 3.2 ps in sign-off (run
+# R20k). Ends fed from an input port therefore keep 6 ps more.
 set hold_margin 6
+set port_hold_margin 12
 set hold_cell HB1xp67_ASAP7_75t_L
 set setup_needed 60
 unset_dont_use $hold_cell
 for {set round 1} {$round <= 4} {incr round} {
     set mended 0
-    foreach pin [hold_misses $hold_margin] {
+    foreach pin [hold_misses $hold_margin $port_hold_margin] {
         if {[get_property $pin slack_max] < $setup_needed} {
             puts "eco: [get_full_name $pin] misses hold but has no setup slack for a delay cell"
             continue
