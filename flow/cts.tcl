@@ -432,6 +432,7 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 bank_hold "bank inputs after hold repair"
+bank_paths_to_lvt $bank_setup_margin $vt_excluded
 report_vt "after the repairs"
 
 # Checks

@@ -70,12 +70,15 @@ estimate_parasitics -global_routing
 
 # SLVT back to LVT
 # The repair mends the paths that the routed estimate slowed mostly by SLVT twins, and each leaks six times its
-# LVT twin. An SLVT cell whose paths keep the margin on the routed estimate goes back to LVT. The twins share
-# their footprint and pins, so no wire changes.
+# LVT twin. An SLVT cell whose paths keep the margin on the routed estimate goes back to LVT, and RVT cells that
+# the repair put on a bank path under the banks' margin go to LVT. The twins share their footprint and pins, so
+# no wire changes.
 source flow/scan.tcl
 source flow/vt.tcl
 report_vt "after the repair"
-swap_by_slack {SL} L $route_setup_margin $bank_setup_margin $vt_steps [vt_fixed_cells $scan_sync_pattern]
+set vt_excluded [vt_fixed_cells $scan_sync_pattern]
+swap_by_slack {SL} L $route_setup_margin $bank_setup_margin $vt_steps $vt_excluded
+bank_paths_to_lvt $bank_setup_margin $vt_excluded
 report_vt "after the step back to LVT"
 
 # Checks

@@ -65,12 +65,17 @@ proc cell_slack {inst} {
 }
 
 # Bank paths under their own margin, at the slow corner
+# They run into the banks' inputs, from the banks to their read registers, and from those registers on.
 proc bank_paths {bank_margin} {
     set banks [get_cells -filter "ref_name == fakeram_256x64" *]
-    set paths [find_timing_paths -path_delay max -to [get_pins -of_objects $banks -filter "direction == input"] \
-        -slack_max $bank_margin -group_path_count 100000 -endpoint_path_count 1 -scenes func_slow]
-    lappend paths {*}[find_timing_paths -path_delay max -from $banks -slack_max $bank_margin \
-        -group_path_count 100000 -endpoint_path_count 1 -scenes func_slow]
+    set reads [get_cells -of_objects [get_fanout -from [get_pins -of_objects $banks -filter "direction == output"] \
+        -endpoints_only -flat]]
+    set paths {}
+    foreach {option objects} [list -to [get_pins -of_objects $banks -filter "direction == input"] -from $banks \
+            -from $reads] {
+        lappend paths {*}[find_timing_paths -path_delay max $option $objects -slack_max $bank_margin \
+            -group_path_count 100000 -endpoint_path_count 1 -scenes func_slow]
+    }
     return $paths
 }
 
@@ -133,6 +138,32 @@ proc swap_by_slack {flavours target margin bank_margin steps excluded} {
             $target $restored $round]
     }
     return $total
+}
+
+# Bank paths back to LVT
+# Repairs after the threshold step may put RVT buffers on a bank's paths, which the step itself kept clear of
+# its margin. Every RVT cell on a bank path under the margin takes its LVT twin, round after round.
+proc bank_paths_to_lvt {bank_margin excluded} {
+    set block [ord::get_db_block]
+    set total 0
+    for {set round 1} {$round <= 10} {incr round} {
+        set twins {}
+        foreach path [bank_paths $bank_margin] {
+            foreach name [path_cells $path] {
+                if {[dict exists $excluded $name]} continue
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![string match *_ASAP7_75t_R [[$inst getMaster] getName]]} continue
+                set twin [vt_twin [[$inst getMaster] getName] L]
+                if {$twin ne ""} { dict set twins $name $twin }
+            }
+        }
+        if {![dict size $twins]} break
+        dict for {name twin} $twins {
+            [$block findInst $name] swapMaster $twin
+        }
+        incr total [dict size $twins]
+    }
+    puts "vt: $total cells on bank paths under $bank_margin ps back to LVT in [expr {$round - 1}] rounds"
 }
 
 # Cells by flavour and the leakage at the slow corner
