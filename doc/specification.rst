@@ -568,14 +568,16 @@ the macro's view asks 50 ps of hold at every corner. The plan was for that
 wire to supply most of the hold time, but at FF it gives only 3 to 8 ps of
 the 50 (run R15, where 720 delay cells gave the rest). The bank is now
 clocked ahead of those registers instead (see Clock tree), and on the
-signed-off layout (run R18) every bank input keeps 10 to 27 ps of hold slack
-with 23 delay cells in front of the bank pins.
+signed-off layout (run R21) the worst hold path into each bank keeps 23 to
+41 ps of slack, with 68 delay cells in front of the bank pins.
 
-On the signed-off layout (run R18) the worst setup path keeps 133.9 ps at
-SS. It runs in the generation cell, from ``u_gen.active_phase_one`` into a
-product register of ``u_gen.u_s_imag_dot``, so the stage budget above holds
-with margin. The worst hold end at FF is a
-scan chain hop in the output reader with 5.4 ps, in both modes.
+On the signed-off layout (run R21) the worst setup path keeps 63.6 ps at SS,
+where the threshold step spent the rest of the slack (see Threshold
+voltage). It runs in the rotation cell, from ``u_array.g_cell[0].u_cell.s_q``
+through 23 stages of a multiplier's carry chain into a product register of
+``u_real_dot``, so the stage budget above holds with the chosen flavours.
+The worst hold end at FF is a scan chain hop in the array's job control
+with 5.4 ps, in both modes.
 
 The stream ports have 400 ps of external delay and the links 350 ps, which
 leaves 600 ps or more inside the block. Every stream, link and ring data or
@@ -585,6 +587,66 @@ enables of a two-entry skid buffer beside its pins. The ring has 5 ns of its
 10 ns period on each side. Any multicycle or false path inside one clock
 needs a proof or a testbench assertion, and the crossing between the two
 clocks is a four-phase handshake over ``qrd_sync`` synchronizers.
+
+Threshold voltage
+-----------------
+
+The kit has three flavours of every cell with the same footprint and pins.
+At SS an LVT cell leaks about 6.8 times its RVT twin and an SLVT cell about
+6.4 times its LVT twin (the mean of each cell's leakage states in the SS
+libraries), while an RVT cell is about a quarter slower than LVT. The eight
+banks' view gives them 1.03 mW of leakage at SS between them, which no
+flavour changes. Synthesis and placement use LVT and SLVT, and the flavour
+of every other cell is then chosen by slack once the clock tree is built:
+
+- The clock tree is built of LVT buffers, which give 292 ps of insertion
+  delay at SS (run R21). SLVT buffers gave 252 ps (run R18), and an
+  estimate with RVT buffers on R18's tree gave 380 ps, over the 350 ps
+  limit. The clock gates and the
+  synchronizer stages keep the flavour that synthesis and the tree's
+  repair gave them.
+- After the tree's setup repair, each other cell takes its RVT twin where
+  the worst path through it keeps the tree stage's setup margin, in steps
+  of falling slack from 300 ps down to 0 ps. A cell of a step that then
+  stands on a path under the margin goes back to its flavour and is not
+  tried again. SLVT cells that could not take RVT then try LVT the same
+  way. Bank paths (into the banks, from the banks to their read registers,
+  and from those registers to the array) keep a margin of 450 ps, since
+  the banks' view is typical only and the bank paths are asked to keep
+  400 ps. After the tree's repairs, every RVT cell on a bank path under
+  450 ps takes its LVT twin.
+- Global routing repairs the paths that its wire estimate slowed, mostly
+  with SLVT twins, and then gives each SLVT cell whose paths keep the
+  route's margin its LVT twin back, and each RVT cell on a bank path under
+  450 ps its LVT twin.
+- The ECO, on extracted wire, mends the ends that detailed routing left
+  under its own margin.
+
+On run R21, 78.7% of the cells are RVT, 18.4% LVT and 2.9% SLVT, and the
+block leaks 1.50 mW at SS (run R18: 2.75 mW), of which the banks 1.03 mW.
+
+Each margin counts back from the 50 ps of setup that sign-off must keep at
+SS, by what the next stage took from the ends that have under 150 ps of
+slack. The figures come from run R20k, in which each stage's database was
+timed again with the next stage's wire, end by end.
+
+====================================  ===========  ==========================
+step                                  margin       loss at the next step
+                                                   (median, one end in 20)
+====================================  ===========  ==========================
+tree stage, estimated wire            90 ps        6.9 ps, 38 ps
+global route, routed estimate         60 ps        5.4 ps, 41 ps
+ECO, flow's extraction                55 ps        -13.6 ps, -4.4 ps (a gain)
+sign-off, its extraction              50 ps
+====================================  ===========  ==========================
+
+Each margin sits a little more than the median loss above the next one, so
+that the next stage's repair only has the tail to mend. At the worst, sign-off's
+extraction read an end 0.4 ps worse than the flow's, which the ECO's 5 ps
+cover. Release 1.1 aimed 100 ps at the tree stage and at global routing. A
+new placement gives a new tree with other skews, but each stage from the
+tree on times the tree it has, so the tree's variation between placements
+needs no margin of its own.
 
 Floorplan
 ---------
@@ -630,6 +692,16 @@ its 207.9 um. A north or south side holds two banks and a channel in
 core. Each channel of about 20 um carries that edge's port registers, the
 clock trunk, the bank wiring and the banks' hold cells.
 
+The densest part of the core lies just west of the array, in the west half
+of the array's row buffer. Bit k of all 32 words of a half sits in one
+cluster, so each word's 64 registers spread over a column about 110 um
+tall, placed at 67 to 72% against 49% for the core (run R18). The scan
+chains cross that column once for each word, and on run R18 global routing
+ended with 51 gcell edges over capacity there. Placement therefore gives
+the row buffer's word registers two sites of room on each side, and the
+chains are grouped by clock gate (see Clock tree). On run R21 global routing
+still ends with 7 such edges, each one track over, in the same column.
+
 The power grid has M1 and M2 rails, M5 and M6 straps with a macro grid over
 each bank's M4 stripes, M7 straps, and M8 and M9 straps that carry the
 chip's power, with the supply pins on M9. Signals use M1 to M7. The clock
@@ -641,9 +713,11 @@ func mode.
 Clock tree
 ----------
 
-The tree of ``clk`` is built after placement from SLVT buffers with no
+The tree of ``clk`` is built after placement from LVT buffers with no
 inverters, bounded at 40 ps of skew and 70 ps of sink slew by the tree
-builder, and the ring domain gets a small tree of its own. Two parts of the
+builder, and the ring domain gets a small tree of its own. Release 1.1 built
+it from SLVT buffers, which leak about six times as much (see Threshold
+voltage). Two parts of the
 clock structure are then our own, both meant to keep hold from needing
 delay cells: each bank's clock branch, and the order of the scan chains.
 
@@ -661,9 +735,11 @@ last buffer beside the bank drives its clock pin. The flow tries every feed
 with eight sizes of the last buffer and keeps the latest bank clock that
 leaves the bank's inputs 20 ps of hold at FF and lies no more than 65 ps
 before the latest register at SS, which keeps 15 ps of the 80 ps skew limit
-for the routed tree. On run R18 the banks are clocked at 187.2 to 201.7 ps at
-SS and 117.0 to 124.7 ps at FF, 11 to 22 ps ahead of their earliest crossbar
-register at FF, and 23 delay cells stand in front of bank pins.
+for the routed tree. On run R21 the banks are clocked at 225.8 to 236.1 ps at
+SS and 138.3 to 153.0 ps at FF. With the LVT tree no feed gave the banks'
+inputs the 20 ps of hold that the branches aim for, so the hold repair
+padded them, and 68 delay cells stand in front of bank pins (run R18, with
+the SLVT tree: 23).
 
 The price is setup on the bank's input paths, which lose what the clock
 gains, while the read stage gains it. The address, enable and write data
@@ -671,9 +747,10 @@ paths would have lost 24 to 56 ps at SS by the clock alone, which is how
 much earlier each bank is clocked than in R15. They keep at least
 621 ps (R15: 559 ps), because the delay cells that padded them in R15,
 78 to 122 ps of cells at FF on the worst path of each bank, are gone, which
-gave back more than the clock took. Every bank path keeps 512 ps or
-more (``runs/r18_bank_paths.rst``), where 400 ps were allowed for this
-change.
+gave back more than the clock took. On run R18 every bank path kept
+512 ps or more (``runs/r18_bank_paths.rst``), where 400 ps were allowed for
+this change. On run R21, with the threshold step, every bank path keeps
+409 ps or more (``runs/r21_bank_paths.rst``).
 
 Scan chains. The chains are stitched by location after the first
 placement, before the tree exists, so most hops joined flops behind
@@ -683,17 +760,23 @@ time and the 10 ps uncertainty, but a hop onto a later branch also sees the
 skew between the leaves and the derate on both unshared clock paths. On
 release 1.0, 8,058 of the 12,165 hops between different gates were padded
 with 9,054 delay cells, and none of the 5,305 hops inside one leaf. The tree
-stage therefore stitches the chains again along the built tree, leaf by
-leaf, keeping the 16 chains of 1,218 to 1,219 flops, the ring domain's run
+stage therefore stitches the chains again along the built tree, gate by
+gate, keeping the 16 chains of 1,218 to 1,219 flops, the ring domain's run
 with its two lockup latches, the synchronizer stages and the scan ports.
-On run R18, 18,183 of the 19,499 hops lie inside one leaf net, and
-81 delay cells pad hops.
+The flops behind one clock gate are taken as one group, nearest first, and
+an ungated leaf's flops likewise. Release 1.1 went leaf by leaf, but a word
+of the array's row buffer has five or six leaves laid over one another
+along a column about 110 um tall, so each leaf's run crossed that column
+and overfilled its routing (run R18, see the Floorplan section).
+On run R21, 16,814 of the 19,499 hops lie inside one leaf net and 2,254
+more behind one gate, and 31 delay cells pad hops (run R18: 81).
 
-As built (run R18), ``clk`` reaches its 19,377 sinks, the eight bank clock
-pins among them, in 187.2 to 252.4 ps at SS (65.2 ps of skew) and 117.0 to
-164.3 ps at FF (47.3 ps). The earliest sinks are the banks, and the latest
-are word registers of the array's input buffers. The ring domain's tree
-reaches its registers in 89.4 to 126.8 ps at SS.
+As built (run R21), ``clk`` reaches its 19,377 sinks, the eight bank clock
+pins among them, in 225.8 to 292.0 ps at SS (66.2 ps of skew) and 138.3 to
+180.6 ps at FF (42.4 ps). The earliest sinks are the banks. The ring
+domain's tree reaches its registers in 95.5 to 139.2 ps at SS. With the
+SLVT tree of release 1.1 (run R18) the figures were 187.2 to 252.4 ps at SS
+and 117.0 to 164.3 ps at FF.
 
 Verification
 ------------

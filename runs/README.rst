@@ -290,3 +290,171 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,827 cells, 5,618 banks
      - make signoff 53 min
      - ``r19_release.rst``
+   * - R20a
+     - as R18, LVT tree, RVT by slack at the tree stage, paths given back whole
+     - tree stage, stopped by its own check at the 30 ps step
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     - tree stage 3 min
+     - ``r20_threshold_voltage.rst``
+   * - R20b
+     - R20a, cells given back by their own slack, swapped while timed
+     - tree stage, stopped by hand in the first step
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     - more than 4 min in one step
+     - ``r20_threshold_voltage.rst``
+   * - R20c
+     - R20b, swaps first and timing after
+     - detailed route, 2 violations at one flop pin
+     - +92.5 (est.)
+     - 0
+     - +1.4 (est.)
+     - 148 edges with free tracks
+     - 2
+     - 70,796 synth
+     -
+     - to detailed route about 9 min
+     - ``r20_threshold_voltage.rst``
+   * - R20d
+     - R20c, SLVT to LVT as well, LVT bank branches
+     - tree stage, stopped by hand
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20e
+     - R20d, setup repair ahead of the step and again after it
+     - tree stage, stopped by hand
+     - +79.1 (est.)
+     - 0
+     - +5.2 (est.)
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20f
+     - R20e, chains by clock gate, second repair one cell at a time
+     - ECO database, flow timing only
+     - +34.0 (est.)
+     - 0
+     - +6.2 (est.)
+     - 35 edges with free tracks
+     - 0
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20g
+     - R20f, two sites of padding on the row buffer's word registers
+     - global route
+     - +86.6 (est.)
+     - 0
+     - +0.9 (est.)
+     - 2 edges with free tracks
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20h
+     - R20f, three sites of padding
+     - global route
+     - +75.6 (est.)
+     - 0
+     - +0.8 (est.)
+     - 3 edges with free tracks
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20i
+     - R20g, routability-driven placement
+     - global route
+     - +71.5 (est.)
+     - 0
+     - +0.0 (est.)
+     - 17 edges with free tracks
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20j
+     - R20f, routability-driven placement, no padding
+     - global route
+     - +71.1 (est.)
+     - 0
+     - +2.0 (est.)
+     - 13 edges with free tracks
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20k
+     - R20g, SLVT back to LVT after the global route, ECO setup margin 55 ps
+     - GDS, make signoff: record fails (figures moved), bank paths 215 ps, hold 3.2 ps
+     - +62.6 (so)
+     - 0
+     - +3.2 (so)
+     - 2 edges with free tracks
+     - 0
+     - 70,796 synth
+     - 13,843 cells, 5,618 banks
+     - to GDS about 10 min, make signoff 45 min
+     - ``r20_threshold_voltage.rst``
+   * - R20l
+     - R20k, read register paths as bank paths
+     - tree stage, stopped by a command that the layout tool lacks
+     -
+     -
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     -
+     - ``r20_threshold_voltage.rst``
+   * - R20m
+     - R20l mended, bank paths back to LVT after the repairs, ECO port hold margin 12 ps
+     - GDS, flow timing and bank table
+     - +56.5 (est.)
+     - 0
+     - +5.8 (est.)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth
+     -
+     - to GDS about 11 min
+     - ``r20_threshold_voltage.rst``
+   * - R21
+     - as R20m, clean checkout of 6ad92fd
+     - GDS, make signoff, PASS
+     - +63.6 (so)
+     - 0
+     - +5.4 (so)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth, 78,514 placed
+     - 13,821 cells, 5,618 banks
+     - make signoff 53 min
+     - ``r21_signoff.rst``
