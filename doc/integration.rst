@@ -14,15 +14,25 @@ can rely on. The port protocols and the register map are in the
 Denbigh-QRD interface, and the arithmetic, floorplan and schedule in the
 Denbigh-QRD specification.
 
-This is release 1.1. It lays out the frozen RTL of release 1.0 again on the
-same outline, with the scan chains stitched along the clock tree and a
-separate clock branch for each bank, so that hold is met with 461 delay cells
-(run R18) where release 1.0 needed 10,540 (run R15). Figures measured on the
-layout come from run R18, the ``make signoff`` run from a clean checkout that
-signed release 1.1 off and recorded its figures. The release run R19 built
-release 1.1 to the same DEF digest as R18. Figures given for release 1.0 are
-those of run R15. Sizes that come straight from the flow's settings, such as
-layers, strap widths and budgets, are not run figures.
+This is release 1.2. It lays out the frozen RTL of release 1.0 again on the
+same outline, and no port or function has changed. Release 1.1 stitched the
+scan chains along the clock tree and gave each bank a clock branch of its
+own, so that hold was met with 461 delay cells (run R18) where release 1.0
+needed 10,540 (run R15). Release 1.2 chooses the threshold voltage of each
+cell by its slack, so that most cells are now RVT (78.7% on run R21, with
+2.9% SLVT against 12.4% on run R18), and builds the clock tree of LVT
+buffers in place of SLVT. It also stitches the chains along the tree one
+clock gate at a time instead of one leaf at a time, gives the row buffer's
+word registers room in placement, and keeps a larger hold margin in the
+timing ECO where an input port feeds the end. Hold is met with 431 delay
+cells (run R21).
+
+Figures measured on the layout come from run R21, the ``make signoff`` run
+from a clean checkout that signed release 1.2 off and recorded its figures.
+The release run R22 builds release 1.2 again and must give the same DEF
+digest as R21. Figures given for release 1.1 are those of run R18, and for
+release 1.0 those of run R15. Sizes that come straight from the flow's
+settings, such as layers, strap widths and budgets, are not run figures.
 
 Hand-off views
 --------------
@@ -130,13 +140,13 @@ edges, on a 0.096 um pitch. Pins keep clear of the stretches that the banks
 and their halos cover, and each edge has its pins in the channel between its
 two banks and beyond the banks. ``clk`` and ``ring_clk`` are fixed at
 x = 96.684, the middle of the south and north edges, and the pin placer
-places every other pin. The positions here are those of run R18's routed
+places every other pin. The positions here are those of run R21's routed
 database. The pin placer places them again in every run, from the netlist
-and the floorplan alone, and R15 and R18 gave the same positions to the
-last digit. The abstract of run R18 is identical to that of release 1.0
-(run R15), every pin and obstruction included, so a chip floorplan made for
-release 1.0 needs no change. The abstract of the release is the reference
-for exact positions.
+and the floorplan alone, and R15, R18 and R21 gave the same positions to the
+last digit. The abstract of run R21 is identical byte for byte to those of
+release 1.0 (run R15) and release 1.1 (run R18), every pin and obstruction
+included, so a chip floorplan made for either release needs no change. The
+abstract of the release is the reference for exact positions.
 
 ======================================================  =====  =====  =====  ==================================================
 port                                                    dir    edge   layer  span along the edge (um)
@@ -258,7 +268,7 @@ Clocks
 
 ``clk`` is the 1.0 GHz compute clock and enters at the middle of the south
 edge. The streams and both peer links are synchronous to it. From the pin a
-trunk runs to the centre of the die, and from there one tree of SLVT buffers,
+trunk runs to the centre of the die, and from there one tree of LVT buffers,
 with no inverters, reaches every register. The tree is built to at most
 350 ps of insertion delay and 80 ps of skew at every ``clk`` sink, measured
 in func mode.
@@ -266,13 +276,12 @@ in func mode.
 Each bank is clocked from a branch of its own. The branch leaves the tree
 above the clock gate of the bank's earliest crossbar register, where a
 BUFx16f drives the wire to a last buffer beside the bank. It clocks the bank
-ahead of the crossbar registers that drive its address, data and enables
-(by 11 to 22 ps at FF on run R18). The lead covers the part of the bank's
-input hold time that those registers and their wires leave short. The eight
-bank clock pins are therefore the earliest ``clk`` sinks, which is why the
-skew at SS rose from 47.1 ps on run R15 to 65.2 ps on run R18. The Clock
-tree section of the Denbigh-QRD specification says how each branch is
-chosen.
+ahead of the crossbar registers that drive its address, data and enables.
+The lead covers the part of the bank's input hold time that those registers
+and their wires leave short. The eight bank clock pins are therefore the
+earliest ``clk`` sinks, which is why the skew at SS rose from 47.1 ps on
+run R15 to 65.2 ps on run R18. On run R21 it is 66.2 ps. The Clock tree
+section of the Denbigh-QRD specification says how each branch is chosen.
 
 ``ring_clk`` is the 100 MHz clock of the register ring. It enters at the
 middle of the north edge and is asynchronous to ``clk``. Its domain is small
@@ -295,21 +304,27 @@ stopped. The multiplexer needs no glitch-free switching, because
 ``scan_mode`` changes only with both clocks stopped. In func the constraints hold
 ``scan_mode`` at 0, which removes the ``clk`` arc of the multiplexer.
 
-The figures below are from run R18. The insertion delays and skew of ``clk``
+The figures below are from run R21. The insertion delays and skew of ``clk``
 come from ``make check-clocks`` on the signed-off DEF with sign-off's
 extraction, its mean arrival from sign-off's report, and the figures of
 ``ring_clk`` from the clock latency report of the two hand-off model
 sessions.
 
+The LVT tree is later than release 1.1's SLVT tree. The mean arrival of
+``clk`` moved from 215.2 to 249.0 ps at SS and from 137.5 to 150.1 ps at FF
+(runs R18 and R21). A chip tree balanced for release 1.1 must therefore
+deliver ``clk`` to the macro pin about 34 ps earlier at SS and 13 ps earlier
+at FF.
+
 ==========================================================  =======  =======  ======
-figure (run R18, func mode)                                 SS       FF       limit
+figure (run R21, func mode)                                 SS       FF       limit
 ==========================================================  =======  =======  ======
-``clk`` insertion delay, earliest sink (a bank)             187.2    117.0
-``clk`` insertion delay, latest sink                        252.4    164.3    350 ps
-``clk`` skew over every sink                                65.2     47.3     80 ps
-``clk`` mean arrival at the registers (budgets' reference)  215.2    137.5
-``ring_clk`` insertion delay, earliest sink                 89.4     55.7
-``ring_clk`` insertion delay, latest sink                   126.8    78.5
+``clk`` insertion delay, earliest sink (a bank)             225.8    138.3
+``clk`` insertion delay, latest sink                        292.0    180.6    350 ps
+``clk`` skew over every sink                                66.2     42.4     80 ps
+``clk`` mean arrival at the registers (budgets' reference)  249.0    150.1
+``ring_clk`` insertion delay, earliest sink                 95.5     57.1
+``ring_clk`` insertion delay, latest sink                   139.2    82.6
 ==========================================================  =======  =======  ======
 
 Resets
@@ -440,32 +455,34 @@ The reset pins have the bounds given under Resets, and ``scan_mode`` and
 port 2 ns in and out against the 10 ns shift clock.
 
 The table gives the arcs of the two timing models for one input and one
-output of each interface, from run R18. Values are read at the first input
+output of each interface, from run R21. Values are read at the first input
 transition of each table and, for outputs, at 4 fF, or at the table's first
 load where that is above 4 fF (``s_axis_tready``, ``up_credit`` and
 ``dn_data[0]``). Setup and hold are the larger of the rise and fall
 constraints. The clock-to-output delay comes from the late arc (the timing
 group without an ``sdf_cond``), its slower edge at SS and its faster edge at
-FF.
+FF. The models replace those of release 1.1, whose clock-to-output arcs at
+SS were 13 to 99 ps shorter (run R18), so the chip's timing must be run
+again with them.
 
 ===============  =====================  ============  ===============  =======  =======
 interface        pin                    clock         arc              SS       FF
 ===============  =====================  ============  ===============  =======  =======
-input stream     ``s_axis_tdata[0]``    ``clk``       setup            -34.3    -43.0
-input stream     ``s_axis_tdata[0]``    ``clk``       hold             101.8    84.7
-input stream     ``s_axis_tready``      ``clk``       clock to output  296.4    180.5
-output stream    ``m_axis_tready``      ``clk``       setup            109.8    37.8
-output stream    ``m_axis_tready``      ``clk``       hold             103.1    84.8
-output stream    ``m_axis_tdata[0]``    ``clk``       clock to output  309.0    189.2
-upstream link    ``up_data[0]``         ``clk``       setup            -45.2    -50.7
-upstream link    ``up_data[0]``         ``clk``       hold             128.4    95.4
-upstream link    ``up_credit``          ``clk``       clock to output  345.5    205.6
-downstream link  ``dn_ready``           ``clk``       setup            100.4    37.9
-downstream link  ``dn_ready``           ``clk``       hold             117.0    90.2
-downstream link  ``dn_data[0]``         ``clk``       clock to output  308.4    186.7
-register ring    ``ring_in_data[0]``    ``ring_clk``  setup            210.9    104.2
-register ring    ``ring_in_data[0]``    ``ring_clk``  hold             32.5     30.7
-register ring    ``ring_out_data[0]``   ``ring_clk``  clock to output  229.4    126.6
+input stream     ``s_axis_tdata[0]``    ``clk``       setup            -56.6    -56.1
+input stream     ``s_axis_tdata[0]``    ``clk``       hold             141.9    104.8
+input stream     ``s_axis_tready``      ``clk``       clock to output  352.8    198.9
+output stream    ``m_axis_tready``      ``clk``       setup            128.6    33.6
+output stream    ``m_axis_tready``      ``clk``       hold             80.0     70.5
+output stream    ``m_axis_tdata[0]``    ``clk``       clock to output  378.8    210.6
+upstream link    ``up_data[0]``         ``clk``       setup            -39.7    -51.1
+upstream link    ``up_data[0]``         ``clk``       hold             137.3    104.2
+upstream link    ``up_credit``          ``clk``       clock to output  444.2    241.4
+downstream link  ``dn_ready``           ``clk``       setup            159.5    57.4
+downstream link  ``dn_ready``           ``clk``       hold             117.5    90.7
+downstream link  ``dn_data[0]``         ``clk``       clock to output  379.7    209.1
+register ring    ``ring_in_data[0]``    ``ring_clk``  setup            298.1    133.1
+register ring    ``ring_in_data[0]``    ``ring_clk``  hold             19.5     25.7
+register ring    ``ring_out_data[0]``   ``ring_clk``  clock to output  242.4    123.5
 ===============  =====================  ============  ===============  =======  =======
 
 Power grid
@@ -510,15 +527,26 @@ the activity of the testbench's sustained workload, with each bank counted at
 its own Liberty power plus 3 mW. The bank power rests on the SRAM's
 typical-only view, and these figures are estimates.
 
-=================================  ===================  =====
-figure (run R18, func mode)        value                limit
-=================================  ===================  =====
-power at the workload              59.8 mW
+The leakage at SS and FF is the figure that each timing model carries
+(``cell_leakage_power``), and the leakage at TT is that of sign-off's power
+run on the workload. The kit's SRAM view gives the eight banks 1.031 mW of
+leakage at SS between them. That view is typical only and the flow uses it
+at every corner, so the banks' share of each leakage figure is an estimate.
+The table gives release 1.1's leakage (run R18) in parentheses. With most
+cells RVT and a tree of LVT buffers, the leakage at SS fell by almost half.
+
+=================================  =========================  =====
+figure (run R21, func mode)        value                      limit
+=================================  =========================  =====
+power at the workload              58.5 mW
 of which the eight banks           46.6 mW
-of which the clock tree            3.8 mW
-static IR drop on ``VDD``          0.83% (5.84 mV)      3%
-static IR drop on ``VSS``          0.81% (5.67 mV)      3%
-=================================  ===================  =====
+of which the clock tree            3.2 mW
+leakage at SS (model)              1.50 mW (R18: 2.75 mW)
+leakage at FF (model)              1.07 mW (R18: 1.16 mW)
+leakage at TT (workload)           1.09 mW (R18: 1.28 mW)
+static IR drop on ``VDD``          0.83% (5.83 mV)            3%
+static IR drop on ``VSS``          0.81% (5.66 mV)            3%
+=================================  =========================  =====
 
 Keep-outs and routing layers
 ----------------------------
@@ -570,9 +598,9 @@ flow keeps these areas:
      - toward the array, for the crossbar registers that drive the bank's
        address, data and enables. Their wires were planned to give most of
        the bank's input hold time, but at FF they give 3 to 8 ps of the 50
-       (runs R15 and R18). The bank's hold now comes from its clock
-       branch (see Clocks), and run R18 has 23 delay cells at bank pins
-       (run R15: 720).
+       (runs R15, R18 and R21). The bank's hold now comes from its clock
+       branch (see Clocks), and run R21 has 68 delay cells at bank pins
+       (run R18: 23, run R15: 720).
 
 The register areas are inclusive, and other cells may share them. They matter
 to the chip only for an ECO inside the block.
@@ -736,11 +764,13 @@ Shift is the only test mode. Every flop but the eight of the two reset
 synchronizers is a scan flop on one of 16 chains, which differ in length by
 at most one flop. The chains are stitched twice. The first stitch, after the
 first placement, orders them by location. Once the clock tree is built they
-are stitched again along the tree, leaf by leaf, so that most hops join two
-flops on the same leaf net and need no hold cells. The second stitch keeps
-the number and balance of the chains, the scan ports and the ring domain's
-run with its two lockup latches, and its chains are the ones in the
-netlist. In shift mode the constraints give every port 2 ns in and out
+are stitched again along the tree, taking the flops behind one clock gate as
+one group, so that most hops join two flops on the same leaf net or under
+the same gate and need no hold cells. Release 1.1 stitched leaf by leaf,
+which crossed the row buffer's crowded columns once for every leaf. The
+second stitch keeps the number and balance of the chains, the scan ports
+and the ring domain's run with its two lockup latches, and its chains are
+the ones in the netlist. In shift mode the constraints give every port 2 ns in and out
 against the 10 ns ``clk``, the tester holds every other pin steady, and the
 reset pins reach the flops directly through the synchronizers' bypass.
 
@@ -751,9 +781,11 @@ flops to the ring domain's and where it passes back. The latch is inserted
 as a ``DLLx1_ASAP7_75t_L`` beside the launching flop, clocked from that
 flop's leaf net and open while its clock is low, so the next flop's hold is
 met whatever the skew between the two subtrees in shift. Timing repair may
-resize it, and on run R18 the two latches came out as DLLx3, one of the SLVT
-set (into the ring domain) and one of the LVT set (out of it). On run R15
-they were a DLLx1 of the SLVT set and a DLLx2.
+resize it and the threshold step may change its flavour. On run R21 the two
+latches came out as a DLLx1 (into the ring domain) and a DLLx2 (out of it),
+both of the RVT set. On run R18 they were two DLLx3, of the SLVT set (into
+the ring domain) and of the LVT set (out of it), and on run R15 a DLLx1 of
+the SLVT set and a DLLx2.
 
 The RTL ties ``scan_out`` to 0, because the chains exist only after
 stitching, and the stitch replaces each tie cell with a buffer from the last
@@ -763,26 +795,28 @@ must leave ``scan_out`` out, as ``make equiv`` does.
 
 Both stitches give the scan ports to the chains in order of position along
 the north edge, and ``scan_in[i]`` does not in general feed ``scan_out[i]``.
-The pairs below are those of run R18 and follow from its pin order. That
-order is release 1.0's, so run R15 had the same pairs, but the second stitch
-moved the ring domain's run to another chain and changed the length of two
-chains by one flop. The chain report that the clock tree stage writes for
-run R18 (``build/qrd/scan_chains_cts.txt``) lists every chain with its flops
+The pairs below are those of run R21 and follow from its pin order. That
+order is release 1.0's, so runs R15 and R18 had the same pairs. The second
+stitch can still put the ring domain's run on another chain and move single
+flops between chains. On run R18 the run was on the chain from
+``scan_in[6]``, and four chains of run R21 differ from R18's by one flop.
+The chain report that the clock tree stage writes for run R21
+(``build/qrd/scan_chains_cts.txt``) lists every chain with its flops
 in order and is the reference for test. ``build/qrd/scan_chains.txt`` still
 holds the first stitch's chains, which the netlist no longer has.
 
 ================  =================  ===============  =============================================
-scan_in           scan_out           flops (R18)      note
+scan_in           scan_out           flops (R21)      note
 ================  =================  ===============  =============================================
 ``scan_in[9]``    ``scan_out[1]``    1,218
 ``scan_in[8]``    ``scan_out[2]``    1,218
 ``scan_in[7]``    ``scan_out[3]``    1,218
-``scan_in[6]``    ``scan_out[4]``    1,219            the ring domain's run and both lockup latches
-``scan_in[5]``    ``scan_out[5]``    1,218
+``scan_in[6]``    ``scan_out[4]``    1,218
+``scan_in[5]``    ``scan_out[5]``    1,219            the ring domain's run and both lockup latches
 ``scan_in[4]``    ``scan_out[6]``    1,219
 ``scan_in[3]``    ``scan_out[7]``    1,219
-``scan_in[2]``    ``scan_out[8]``    1,219
-``scan_in[1]``    ``scan_out[9]``    1,218
+``scan_in[2]``    ``scan_out[8]``    1,218
+``scan_in[1]``    ``scan_out[9]``    1,219
 ``scan_in[15]``   ``scan_out[14]``   1,219
 ``scan_in[14]``   ``scan_out[15]``   1,219
 ``scan_in[13]``   ``scan_out[0]``    1,219
@@ -804,12 +838,13 @@ flow uses it at both corners. Every figure that rests on it is an estimate:
   models rest on the typical view.
 - Hold at the bank inputs. The view asks 50 ps of hold at every corner. At
   FF the block meets it with the typical view by clocking each bank ahead of
-  its crossbar registers (see Clocks), with 23 delay cells at bank pins, and
-  every bank input keeps at least 10.1 ps of hold slack (run R18). The
+  its crossbar registers (see Clocks), with 68 delay cells at bank pins, and
+  every bank input keeps at least 23.1 ps of hold slack (run R21). The
   fast-corner hold table (``make hold-table``) lists the worst path into
   each bank. The chip must check hold at the bank inputs again with its
   SRAM's own fast view, and a miss there needs an ECO inside the block.
 - Bank power. Sign-off counts each bank at its Liberty power plus 3 mW, so
-  the power at the workload and the IR drop under Power grid are estimates.
+  the power at the workload and the IR drop under Power grid are estimates,
+  and so is the banks' share of every leakage figure there.
 - Layout. The banks are empty cells in the GDS, and DRC and LVS took them as
   black boxes.

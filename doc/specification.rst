@@ -588,6 +588,9 @@ enables of a two-entry skid buffer beside its pins. The ring has 5 ns of its
 needs a proof or a testbench assertion, and the crossing between the two
 clocks is a four-phase handshake over ``qrd_sync`` synchronizers.
 
+The layout spends the slack that this budget leaves on slower, less leaky
+cells, down to setup margins that the next section derives.
+
 Threshold voltage
 -----------------
 
