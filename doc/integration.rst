@@ -29,8 +29,8 @@ cells (run R21).
 
 Figures measured on the layout come from run R21, the ``make signoff`` run
 from a clean checkout that signed release 1.2 off and recorded its figures.
-The release run R22 builds release 1.2 again and must give the same DEF
-digest as R21. Figures given for release 1.1 are those of run R18, and for
+The release run R22 built release 1.2 again to the same DEF digest as
+R21. Figures given for release 1.1 are those of run R18, and for
 release 1.0 those of run R15. Sizes that come straight from the flow's
 settings, such as layers, strap widths and budgets, are not run figures.
 

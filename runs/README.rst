@@ -458,3 +458,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,821 cells, 5,618 banks
      - make signoff 53 min
      - ``r21_signoff.rst``
+   * - R22
+     - release 1.2, clean checkout of ef99797
+     - GDS, make signoff with the release bars, PASS
+     - +63.6 (so)
+     - 0
+     - +5.4 (so)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth, 78,514 placed
+     - 13,821 cells, 5,618 banks
+     - make signoff 53 min
+     - ``r22_release.rst``
