@@ -34,7 +34,8 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 
 # Global route
-# Any overflow stops the stage, so detailed routing only ever starts from a clean global route.
+# An edge short of tracks stops the stage. Edges over the reduced capacity with tracks free do not, and the
+# run records count them.
 file mkdir $::env(RESULTS)/reports
 global_route -congestion_report_file $::env(RESULTS)/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
