@@ -1,5 +1,5 @@
-R20a to R20k: threshold voltage by slack, and the global-route hot spot
-======================================================================
+R20a to R20m: threshold voltage by slack, and the global-route hot spot
+=======================================================================
 
 Release 1.1 (run R18) used two of the kit's three flavours. Every cell that
 was not SLVT was LVT, and the repairs after the tree, which aimed 100 ps
@@ -162,16 +162,16 @@ from 237 um (R15) to 1,155 um (R18).
 
 Four fixes were tried at global route, with the layer capacities unchanged:
 
-=====================================================  ==========  =============
-change (run)                                           first route  after repair
-=====================================================  ==========  =============
-R18                                                    76           51
-chains grouped by clock gate (R20f)                    43           35
-and two sites of padding on the word registers (R20g)  4            2
-and three sites (R20h)                                 1            3
-two sites and routability-driven placement (R20i)      22           17
-routability-driven placement alone (R20j)              22           13
-=====================================================  ==========  =============
+=====================================================  ============  ============
+change (run)                                           first route   after repair
+=====================================================  ============  ============
+R18                                                    76            51
+chains grouped by clock gate (R20f)                    43            35
+and two sites of padding on the word registers (R20g)  4             2
+and three sites (R20h)                                 1             3
+two sites and routability-driven placement (R20i)      22            17
+routability-driven placement alone (R20j)              22            13
+=====================================================  ============  ============
 
 Grouping by gate takes a gate's flops as one group, so each word crosses the
 column about once: 34 to 36 chain hops cross the window's horizontal cuts

@@ -51,7 +51,7 @@ class of the pins that they pad, with the ECO's cells included.
 ====================================  ======================  ======================
 figure                                R18 (release 1.1)       R21
 ====================================  ======================  ======================
-LVT cells, their leakage (state mean)  68,213, 1,114.9 uW      14,464, 247.2 uW
+LVT cells, leakage by state mean      68,213, 1,114.9 uW      14,464, 247.2 uW
 RVT cells                             0                       61,806, 146.5 uW
 SLVT cells                            9,629, 1,162.4 uW       2,244, 244.8 uW
 leakage at SS (Liberty view)          2.75 mW                 1.50 mW
@@ -62,10 +62,14 @@ power at the workload                 59.79 mW                58.54 mW
 of which the banks                    46.59 mW                46.59 mW
 of which the clock tree               3.78 mW                 3.22 mW
 of which the rest                     9.42 mW                 8.73 mW
-setup, func, SS / TT / FF             +133.9 / +337.6 /       +63.6 / +312.7 /
-                                      +390.2 ps               +380.3 ps
-setup, shift, SS / FF                 +4,848 / +4,895 ps      +4,811 / +4,886 ps
-hold, func and shift, SS / TT / FF    +18.6 / +10.8 / +5.4 ps  +19.8 / +12.6 / +5.4 ps
+setup, func, SS                       +133.9 ps               +63.6 ps
+setup, func, TT                       +337.6 ps               +312.7 ps
+setup, func, FF                       +390.2 ps               +380.3 ps
+setup, shift, SS                      +4,848 ps               +4,811 ps
+setup, shift, FF                      +4,895 ps               +4,886 ps
+hold, func and shift, SS              +18.6 ps                +19.8 ps
+hold, func and shift, TT              +10.8 ps                +12.6 ps
+hold, func and shift, FF              +5.4 ps                 +5.4 ps
 delay cells, all                      461                     431
 on chain hops                         81                      31
 in front of bank pins                 23                      68
