@@ -1,7 +1,16 @@
 # Denbigh-QRD build, from RTL to a placed block
 
 DESIGN := qrd
-BUILD ?= build/$(DESIGN)
+
+# Speed grade
+# Empty for the 1.0 GHz block, 1200 for its 1.2 GHz grade. A grade has its own sign-off configuration, build
+# folder and layout settings, and constraints/func.sdc takes the period from QRD_GRADE.
+GRADE ?=
+CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+export QRD_GRADE := $(GRADE)
+export GRADE_SETTINGS
+BUILD ?= build/$(CONFIG)
 THREADS ?= 8
 PYTHON ?= python3
 
@@ -38,7 +47,7 @@ export LIB_FILES LEF_FILES
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* SDF* ICG* DHL* DLL*
 
 # Stage inputs, hashed so that a stage is redone when their content changes, not their dates
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/design.tcl flow/checks.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/design.tcl flow/checks.tcl $(FUNC_SDC)
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl
 SCAN_SWAP_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl
@@ -64,7 +73,7 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_DONT_USE) $(LIB_FILES))
+	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_DONT_USE) $(LIB_FILES) $(GRADE))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS) $(BUILD)/stamps/synth,$(LEF_FILES))
@@ -131,16 +140,16 @@ picture:
 check-floorplan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
 		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES)) \
-		--pending signoff/pending
+		--pending signoff/pending $(if $(GRADE),--grade $(GRADE))
 
 check-floorplan-bad: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
 		--chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl $(addprefix --lef ,$(LEF_FILES)) \
-		--break tests/cases/floorplan_bad.json --expect-fail
+		--break tests/cases/floorplan_bad.json --expect-fail $(if $(GRADE),--grade $(GRADE))
 
 # Constraints and taps, before routing
 early: $(BUILD)/3_place.odb
-	signoff run signoff/qrd.toml -j $(THREADS) --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $(BUILD)/3_place.def
 
 clean:
 	rm -rf $(BUILD)
@@ -165,7 +174,7 @@ SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) $(BUILD)/7_eco.gds
 	status=0; \
-	signoff run signoff/qrd.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_OPTIONS) || status=1; \
 	for check in check-clocks check-vt scan-sim xsim bank-table hold-table check-floorplan; do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \

@@ -1,7 +1,18 @@
 # Functional mode
 
+# Compute clock period
+# The block builds at 1.0 GHz, and with QRD_GRADE=1200 as its 1.2 GHz speed grade. Every bound below that is one
+# period of clk follows clock_period.
+set clock_period 1000
+if {[info exists ::env(QRD_GRADE)] && $::env(QRD_GRADE) ne ""} {
+    if {$::env(QRD_GRADE) ne "1200"} {
+        error "unknown speed grade QRD_GRADE=$::env(QRD_GRADE)"
+    }
+    set clock_period 833
+}
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -61,7 +72,7 @@ set_output_delay {*}$ring -min 0 $ring_out
 # plain flops after them make the assertion synchronous too. The pin therefore only needs a bounded path to those
 # two clear pins, and one period of the receiving clock bounds it without a hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clock_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
@@ -71,9 +82,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Words cross between the domains through two-flop synchronizers and a four-phase handshake that holds address and
 # data stable for at least two cycles of the receiving clock. One period of the faster clock bounds every such path,
 # and the handshake, not the hold check, keeps the data.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clock_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Scan ports

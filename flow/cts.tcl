@@ -257,15 +257,28 @@ proc chain_head {port} {
     }
     fail_stage "no chain starts behind [$port getName]"
 }
+# Placement's setup repair may have put buffers or inverter pairs between a scan_out buffer and its port, or
+# replaced the scan_out buffer by its own. The tail is then the last buffer or inverter back from the port, with
+# an even number of inverters up to it.
+proc chain_tail {port} {
+    set inst [net_driver [$port getNet]]
+    set inversions 0
+    for {set depth 0} {$depth < 8 && $inst ne ""} {incr depth} {
+        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName] -> kind]} break
+        if {$kind eq "INV"} { incr inversions }
+        set feed [net_driver [[$inst findITerm A] getNet]]
+        set last [expr {[string match scan_out_buffer* [$inst getName]] || $feed eq ""
+            || ![regexp {^(INV|BUF)} [[$feed getMaster] getName]]}]
+        if {$last && $inversions % 2 == 0} { return $inst }
+        if {$last} break
+        set inst $feed
+    }
+    fail_stage "[$port getName] is not driven by its scan_out buffer"
+}
 set scan_ins [ports_by_x "scan_in\\\[*"]
 set scan_outs [ports_by_x "scan_out\\\[*"]
 set heads [lmap port $scan_ins { chain_head $port }]
-set tails [lmap port $scan_outs { net_driver [$port getNet] }]
-foreach tail $tails port $scan_outs {
-    if {$tail eq "" || ![string match scan_out_buffer* [$tail getName]]} {
-        fail_stage "[$port getName] is not driven by its scan_out buffer"
-    }
-}
+set tails [lmap port $scan_outs { chain_tail $port }]
 
 # Old chains out
 foreach inst $flops {

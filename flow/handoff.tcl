@@ -46,7 +46,8 @@ if {$view in {func shift}} {
 
 # Timing model of one corner
 read_spef $out/qrd_$view.spef
-write_timing_model -library_name qrd_$view -cell_name qrd $out/qrd_$view.lib
+# A grade's model is told apart by its library name, and its cell is the same qrd.
+write_timing_model -library_name $::env(HANDOFF_LIBRARY)_$view -cell_name qrd $out/qrd_$view.lib
 
 # Footprint and leakage
 # The model's area is the sum of its cells and it has no leakage, so the die's area and this corner's leakage

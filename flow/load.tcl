@@ -2,6 +2,11 @@
 
 source flow/settings.tcl
 
+# Speed grade's own settings over the block's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
+
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }

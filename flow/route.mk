@@ -95,7 +95,7 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/gds.py
 # Timing ECO on the final database
 # It reads sign-off's extraction where sign-off last read this final DEF. Its own GDS is made by 'make
 # $(BUILD)/7_eco.gds'.
-ECO_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+ECO_SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 
 eco: $(BUILD)/7_eco.odb
 
@@ -112,8 +112,8 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco | $(BUILD)/6_final.odb $(GATE_LIB_DIR)/d
 HANDOFF_FROM ?= eco
 HANDOFF_STAGE := $(if $(filter eco,$(HANDOFF_FROM)),7_eco,6_final)
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_SIGNOFF_DIR ?= build/signoff/$(CONFIG)
+HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBRARY=$(CONFIG)
 HANDOFF_VIEWS := qrd.lef qrd.v qrd_pg.v qrd_SS.spef qrd_FF.spef qrd_SS.lib qrd_FF.lib qrd_func.sdc qrd_shift.sdc
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))

@@ -157,7 +157,7 @@ def read_pending(path):
     return keys
 
 
-def check(layout, lef, settings, floorplan, chains_file, check_result):
+def check(layout, lef, settings, floorplan, chains_file, check_result, grade=None):
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
     components = layout["components"]
     die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
@@ -171,6 +171,9 @@ def check(layout, lef, settings, floorplan, chains_file, check_result):
     figures["core_um"] = f"{core_width:.2f} x {core_height:.2f}"
     figures["aspect"] = round(aspect, 3)
     check_result.expect(aspect <= ASPECT_MAX, f"aspect ratio {aspect:.3f} is over {ASPECT_MAX}")
+    frozen = (float(settings["frozen_core_width"]), float(settings["frozen_core_height"]))
+    check_result.expect(abs(core_width - frozen[0]) < 0.01 and abs(core_height - frozen[1]) < 0.01,
+                        f"core {core_width:.2f} x {core_height:.2f} um is not the frozen {frozen[0]} x {frozen[1]} um")
 
     def area(parts):
         total = 0.0
@@ -184,9 +187,17 @@ def check(layout, lef, settings, floorplan, chains_file, check_result):
     placed = area(components) / core_area
     figures["utilisation_floorplan_pct"] = round(100 * at_floorplan, 2)
     figures["utilisation_placed_pct"] = round(100 * placed, 2)
-    check_result.expect(abs(at_floorplan - UTILISATION) <= UTILISATION_TOLERANCE,
-                        f"utilisation at the floorplan is {100 * at_floorplan:.1f}%, not {100 * UTILISATION:.0f}%",
-                        key="utilisation")
+    # A speed grade builds a larger netlist into the outline that the 48% of the frozen netlist set, so its
+    # utilisation is only held under the placement density.
+    if grade:
+        density = float(settings["place_density"])
+        check_result.expect(at_floorplan <= density,
+                            f"grade {grade}: utilisation at the floorplan is {100 * at_floorplan:.1f}%, over the "
+                            f"placement density of {100 * density:.0f}%", key="utilisation")
+    else:
+        check_result.expect(abs(at_floorplan - UTILISATION) <= UTILISATION_TOLERANCE,
+                            f"utilisation at the floorplan is {100 * at_floorplan:.1f}%, not {100 * UTILISATION:.0f}%",
+                            key="utilisation")
     check_result.expect(abs(float(settings["core_utilisation"]) - UTILISATION) < 1e-9,
                         f"core_utilisation setting is {settings['core_utilisation']}")
     check_result.expect(float(settings["core_aspect"]) <= ASPECT_MAX, f"core_aspect setting is {settings['core_aspect']}")
@@ -421,6 +432,7 @@ def main():
     parser.add_argument("--break", dest="breaks")
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--pending", help="open items; a listed miss is reported as open, not failed")
+    parser.add_argument("--grade", help="speed grade, whose utilisation is reported on the frozen outline")
     args = parser.parse_args()
 
     lef = read_lef(args.lef)
@@ -431,7 +443,7 @@ def main():
         apply_breaks(layout, floorplan, settings, args.breaks)
 
     result = Check()
-    figures = check(layout, lef, settings, floorplan, None if args.breaks else args.chains, result)
+    figures = check(layout, lef, settings, floorplan, None if args.breaks else args.chains, result, args.grade)
     for key, value in figures.items():
         print(f"{key}: {value}")
     if args.expect_fail:

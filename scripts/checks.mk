@@ -2,11 +2,11 @@
 
 include tools/xsim.mk
 
-CHECKS ?= build/checks
+CHECKS ?= build/checks$(if $(GRADE),_$(GRADE))
 LAYOUT_DEF ?= $(BUILD)/7_eco.def
 FINAL_NETLIST ?= $(BUILD)/7_eco.v
 SCAN_CHAIN_REPORT ?= $(BUILD)/scan_chains_cts.txt
-SIGNOFF_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(CONFIG)/parasitics
 BANK_TABLE ?= $(BUILD)/bank_paths.rst
 HOLD_TABLE ?= $(BUILD)/hold_paths.rst
 CHECK_SDC ?= $(FUNC_SDC)

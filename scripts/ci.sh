@@ -1,21 +1,22 @@
 #!/usr/bin/env bash
-# Landing checks: model, unit benches, sign-off's function group, the flow through placement,
-# equivalence of the placed netlist. Every step runs; the summary line counts them.
+# Landing checks: model, unit benches, sign-off's function group, the flow through placement and the
+# equivalence of the placed netlist, for the 1.0 GHz block and its 1.2 GHz grade. Every step runs; the summary
+# line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
 SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}
 
 # Cores of the two lanes
-# Sign-off's function group reads only the sources and writes build/signoff/qrd, so it runs beside the flow,
-# which writes build/qrd. The two shares add up to the machine's 15 cores.
+# Sign-off's function group reads only the sources and writes build/signoff/qrd, so it runs beside the flows,
+# which write build/qrd and build/qrd_1200. The two shares add up to the machine's 15 cores.
 # Sign-off starts a four-core build whenever one of its cores is free. With 9 cores its bench, coverage and
 # mutant builds start together, while with 7 the mutant build waited five minutes for the bench's. The flow
 # places the block exactly as it does with 8 threads.
 FLOW_THREADS=${FLOW_THREADS:-6}
 SIGNOFF_CORES=${SIGNOFF_CORES:-9}
 
-STEPS="model unit signoff-function flow equiv"
+STEPS="model unit signoff-function flow equiv grade-flow grade-equiv"
 mkdir -p build/ci
 for name in $STEPS; do
     rm -f "build/ci/$name.log" "build/ci/$name.result"
@@ -50,6 +51,8 @@ flow_lane() {
     step unit make -C tests/unit
     step flow make ci-flow THREADS="$FLOW_THREADS"
     step equiv make equiv THREADS="$FLOW_THREADS"
+    step grade-flow make ci-flow GRADE=1200 THREADS="$FLOW_THREADS"
+    step grade-equiv make equiv GRADE=1200 THREADS="$FLOW_THREADS"
 }
 
 start=$SECONDS

@@ -1,0 +1,1 @@
+# Layout settings of the 1.2 GHz grade, over those of flow/settings.tcl
