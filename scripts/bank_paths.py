@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -25,9 +26,24 @@ class Failure(Exception):
     pass
 
 
+STA_WARNING = re.compile(r"\[WARNING STA-\d+\] ")
+
+
+def report_json(path):
+    """The JSON of one timing report. The timer can print a warning into the report ahead of it (STA-1010 when
+    clk and ring_clk have no common period, as at 833 ps); such lines are echoed and left out, and any other
+    line fails the parse."""
+    lines = Path(path).read_text().splitlines(keepends=True)
+    start = 0
+    while start < len(lines) and STA_WARNING.match(lines[start]):
+        print(f"{path}: {lines[start].strip()}")
+        start += 1
+    return json.loads("".join(lines[start:]))
+
+
 def worst_path(path):
     """Slack, total delay and wire delay of the one path in a JSON timing report, in ps."""
-    checks = json.loads(Path(path).read_text())["checks"]
+    checks = report_json(path)["checks"]
     if not checks:
         raise Failure(f"{path} holds no path")
     check = checks[0]

@@ -13,7 +13,7 @@ import sys
 import time
 from pathlib import Path
 
-from bank_paths import BANKS, rst_table
+from bank_paths import BANKS, report_json, rst_table
 from clock_check import parasitics_for
 
 CORNER = "FF"
@@ -67,7 +67,7 @@ class Failure(Exception):
 def read_checks(path):
     """The paths of one JSON timing report, each with its start, end and class, times in ps."""
     try:
-        checks = json.loads(Path(path).read_text())["checks"]
+        checks = report_json(path)["checks"]
     except (OSError, ValueError, KeyError) as error:
         raise Failure(f"cannot read {path}: {error}")
     paths = []
