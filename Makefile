@@ -49,7 +49,10 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* SDF* ICG* D
 # Stage inputs, hashed so that a stage is redone when their content changes, not their dates
 FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/design.tcl flow/checks.tcl $(FUNC_SDC)
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC)
-FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl
+# A grade copies the pins of the block's own floorplan, which a make of the block builds first.
+BLOCK_BUILD ?= build/$(DESIGN)
+PIN_DEF := $(if $(GRADE),$(BLOCK_BUILD)/2_1_floorplan.def)
+FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(PIN_DEF)
 SCAN_SWAP_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl
 SCAN_STITCH_INPUTS := $(FLOW_COMMON) flow/scan.tcl flow/scan_stitch.tcl
 PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
@@ -75,8 +78,13 @@ endef
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(SYNTH_INPUTS) $(SYNTH_TOOL_INPUTS),$(SYNTH_DONT_USE) $(LIB_FILES) $(GRADE))
 
-$(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth $(PIN_DEF) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS) $(BUILD)/stamps/synth,$(LEF_FILES))
+
+ifneq ($(GRADE),)
+$(PIN_DEF): FORCE
+	$(MAKE) GRADE= BUILD=$(BLOCK_BUILD) $(BLOCK_BUILD)/2_1_floorplan.odb
+endif
 
 $(BUILD)/stamps/scan_swap: $(BUILD)/stamps/floorplan FORCE
 	$(call stamp,$(SCAN_SWAP_INPUTS) $(BUILD)/stamps/floorplan,)
@@ -100,7 +108,7 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 
 $(BUILD)/floorplan_plan.tcl: $(BUILD)/stamps/floorplan | $(BUILD)/synth/qrd.v
 	$(PYTHON) flow/floorplan.py --settings flow/settings.tcl --netlist $(BUILD)/synth/qrd.v \
-		$(addprefix --lef ,$(LEF_FILES)) --out $@
+		$(addprefix --lef ,$(LEF_FILES)) $(if $(PIN_DEF),--pins-from $(PIN_DEF)) --out $@
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan $(BUILD)/floorplan_plan.tcl | $(BUILD)/synth/qrd.v
 	$(call layout,floorplan,NETLIST=$(BUILD)/synth/qrd.v FLOORPLAN_PLAN=$(BUILD)/floorplan_plan.tcl)

@@ -91,12 +91,35 @@ def scan_twin(master):
     return re.sub(r"^DFFHQNx(\d)", r"SDFHx\1", master)
 
 
+PIN_ENTRY = re.compile(r"^    - (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+"
+                       r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+"
+                       r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;", re.M)
+
+
+def read_pin_places(path, ports):
+    """Every signal pin of a floorplan DEF, as name, layer, status and box in database units."""
+    text = Path(path).read_text()
+    places = []
+    for match in PIN_ENTRY.finditer(text):
+        name, layer, x0, y0, x1, y1, status, x, y = match.groups()
+        x, y = int(x), int(y)
+        places.append(f"{{{name} {layer} {status} {x + int(x0)} {y + int(y0)} {x + int(x1)} {y + int(y1)}}}")
+    declared = int(re.search(r"^PINS (\d+) ;", text, re.M).group(1))
+    supplies = len(re.findall(r"^    - \S+ \+ NET \S+ \+ SPECIAL", text, re.M))
+    found = {re.sub(r"\[\d+\]$", "", place[1:].split()[0]) for place in places}
+    if len(places) + supplies != declared or found != set(ports):
+        sys.exit(f"floorplan: {path} gave {len(places)} signal pins of {declared} for ports "
+                 f"{sorted(found ^ set(ports))[:5]} unlike the netlist's")
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pins-from", help="floorplan DEF whose signal pins are copied exactly")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -239,6 +262,9 @@ def main():
     missing = [port for port in base_ports if port not in placed]
     if missing:
         sys.exit(f"floorplan: ports without a side: {missing}")
+    if args.pins_from:
+        lines.append(f"# Pins copied from {args.pins_from}")
+        lines.append(f"set pin_places {{{' '.join(read_pin_places(args.pins_from, ports))}}}")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:3]))
 

@@ -76,16 +76,34 @@ pdngen
 
 # Pins
 # Each interface keeps to its edge, clear of the banks. The clocks sit mid-channel, where their trunks start.
-dict for {side ports} $pin_sides {
-    set_io_pin_constraint -region $side:* -pin_names [get_ports [lmap port $ports { string cat $port "*" }]]
+# A speed grade takes every pin of the block's own floorplan as it stands, because the pin placer orders pins
+# by the netlist's wires, and the grade's abstract must be the block's.
+if {[info exists pin_places]} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    foreach place $pin_places {
+        lassign $place name layer status x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { fail_stage "no port $name for its pin" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        # odb calls DEF's FIXED FIRM
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    puts "pins: [llength $pin_places] copied"
+} else {
+    dict for {side ports} $pin_sides {
+        set_io_pin_constraint -region $side:* -pin_names [get_ports [lmap port $ports { string cat $port "*" }]]
+    }
+    place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
+    place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list $clock_pin_x $die_height] \
+        -force_to_die_boundary
+    set excludes {}
+    foreach stretch $pin_excludes {
+        lappend excludes -exclude $stretch
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 }
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_pin_x 0] -force_to_die_boundary
-place_pin -pin_name ring_clk -layer $pin_layer_vertical -location [list $clock_pin_x $die_height] -force_to_die_boundary
-set excludes {}
-foreach stretch $pin_excludes {
-    lappend excludes -exclude $stretch
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
 # Checks
 check_supplies
