@@ -156,8 +156,10 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 		--break tests/cases/floorplan_bad.json --expect-fail $(if $(GRADE),--grade $(GRADE))
 
 # Constraints and taps, before routing
+# The early run has a folder of its own, because a run empties its folder, and the ECO and the hand-off views
+# read the whole sign-off's.
 early: $(BUILD)/3_place.odb
-	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $(BUILD)/3_place.def
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $(BUILD)/3_place.def --out build/signoff/$(CONFIG)_early
 
 clean:
 	rm -rf $(BUILD)
