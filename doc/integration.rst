@@ -14,8 +14,11 @@ can rely on. The port protocols and the register map are in the
 Denbigh-QRD interface, and the arithmetic, floorplan and schedule in the
 Denbigh-QRD specification.
 
-This is release 1.2. It lays out the frozen RTL of release 1.0 again on the
-same outline, and no port or function has changed. Release 1.1 stitched the
+This is release 1.3. It keeps release 1.2's layout of the 1.0 GHz block
+unchanged and adds a 1.2 GHz speed grade of the same RTL with the same
+abstract (see The 1.2 GHz grade below). Release 1.2 laid out the frozen RTL
+of release 1.0 again on the same outline, and no port or function has
+changed. Release 1.1 stitched the
 scan chains along the clock tree and gave each bank a clock branch of its
 own, so that hold was met with 461 delay cells (run R18) where release 1.0
 needed 10,540 (run R15). Release 1.2 chooses the threshold voltage of each
@@ -27,10 +30,10 @@ word registers room in placement, and keeps a larger hold margin in the
 timing ECO where an input port feeds the end. Hold is met with 431 delay
 cells (run R21).
 
-Figures measured on the layout come from run R21, the ``make signoff`` run
-from a clean checkout that signed release 1.2 off and recorded its figures.
-The release run R22 built release 1.2 again to the same DEF digest as
-R21. Figures given for release 1.1 are those of run R18, and for
+Figures measured on the 1.0 GHz block's layout come from run R21, the
+``make signoff`` run from a clean checkout that signed release 1.2 off and
+recorded its figures. The release run R22 built release 1.2 again to the
+same DEF digest as R21, and so did release 1.3's record run R26. Figures given for release 1.1 are those of run R18, and for
 release 1.0 those of run R15. Sizes that come straight from the flow's
 settings, such as layers, strap widths and budgets, are not run figures.
 
@@ -126,6 +129,72 @@ models instead.
 The banks are empty cells in the GDS, and sign-off took them as black boxes.
 The chip merges its own layout of ``fakeram_256x64`` (16.72 x 42.0 um, pins
 and supply stripes on M4) before its DRC and LVS.
+
+The 1.2 GHz grade
+-----------------
+
+The same RTL is also delivered as a 1.2 GHz grade, ``qrd`` with ``clk`` at
+833 ps in func mode. It has the same outline, pins, power grid, bank places
+and clock structure as the 1.0 GHz block, and its LEF equals release 1.2's
+byte for byte, so a chip can place either grade in the same spot. Only the
+cells inside, their timing and their power differ. ``make signoff
+GRADE=1200`` builds it into ``build/qrd_1200``, and ``make handoff
+GRADE=1200`` writes its views into ``build/qrd_1200/handoff/`` under the
+same file names as the block's. The timing models' libraries are named
+``qrd_1200_SS`` and ``qrd_1200_FF`` (the block's are ``qrd_SS`` and
+``qrd_FF``), and both describe a cell named ``qrd``. ``qrd_func.sdc``
+of the grade creates ``clk`` at 833 ps and bounds the ``rst_n`` path and
+the ring crossings by 833 ps.
+
+The port budgets are the same in ns at both grades, so at 833 ps the
+block keeps 167 ps less for its part of every ``clk`` port path. The
+figures below come from run R28 for the grade and R21 for the 1.0 GHz
+block, both on sign-off's extraction. Power is at the testbench's sustained
+workload, which the grade runs at 1.2 GHz, so it draws more for the same
+work per cycle.
+
+==========================================================  ================  ================
+figure (func mode)                                          1.0 GHz (R21)     1.2 GHz (R28)
+==========================================================  ================  ================
+``clk`` period in func mode                                 1,000 ps          833 ps
+power at the workload                                       58.5 mW           65.4 mW
+of which the eight banks                                    46.6 mW           50.9 mW
+of which the clock tree                                     3.2 mW            3.7 mW
+leakage at SS (model)                                       1.50 mW           1.71 mW
+leakage at FF (model)                                       1.07 mW           1.08 mW
+leakage at TT (workload)                                    1.09 mW           1.12 mW
+static IR drop on ``VDD``                                   0.83%             0.91%
+``clk`` insertion delay at SS, earliest and latest sink     225.8, 292.0 ps   228.6, 297.1 ps
+``clk`` skew at SS                                          66.2 ps           68.5 ps
+``clk`` insertion delay at FF, earliest and latest sink     138.3, 180.6 ps   134.1, 181.8 ps
+``clk`` skew at FF                                          42.4 ps           47.7 ps
+``clk`` mean arrival at the registers, SS and FF            249.0, 150.1 ps   252.1, 151.6 ps
+``ring_clk`` insertion delay at SS, earliest and latest     95.5, 139.2 ps    93.7, 136.0 ps
+``ring_clk`` insertion delay at FF, earliest and latest     57.1, 82.6 ps     56.0, 80.1 ps
+==========================================================  ================  ================
+
+The arcs of the grade's timing models, read as for the block's table under
+Port budgets:
+
+===============  =====================  ============  ===============  =======  =======
+interface        pin                    clock         arc              SS       FF
+===============  =====================  ============  ===============  =======  =======
+input stream     ``s_axis_tdata[0]``    ``clk``       setup            -56.0    -54.2
+input stream     ``s_axis_tdata[0]``    ``clk``       hold             140.0    101.6
+input stream     ``s_axis_tready``      ``clk``       clock to output  349.2    199.1
+output stream    ``m_axis_tready``      ``clk``       setup            56.0     9.0
+output stream    ``m_axis_tready``      ``clk``       hold             133.2    91.7
+output stream    ``m_axis_tdata[0]``    ``clk``       clock to output  380.2    212.5
+upstream link    ``up_data[0]``         ``clk``       setup            -45.5    -49.0
+upstream link    ``up_data[0]``         ``clk``       hold             138.9    98.6
+upstream link    ``up_credit``          ``clk``       clock to output  430.8    238.9
+downstream link  ``dn_ready``           ``clk``       setup            59.0     12.4
+downstream link  ``dn_ready``           ``clk``       hold             143.3    95.4
+downstream link  ``dn_data[0]``         ``clk``       clock to output  411.4    228.8
+register ring    ``ring_in_data[0]``    ``ring_clk``  setup            227.0    95.9
+register ring    ``ring_in_data[0]``    ``ring_clk``  hold             31.8     31.2
+register ring    ``ring_out_data[0]``   ``ring_clk``  clock to output  243.8    124.0
+===============  =====================  ============  ===============  =======  =======
 
 Outline and pins
 ----------------

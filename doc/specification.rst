@@ -591,6 +591,53 @@ clocks is a four-phase handshake over ``qrd_sync`` synchronizers.
 The layout spends the slack that this budget leaves on slower, less leaky
 cells, down to setup margins that the next section derives.
 
+The 1.2 GHz grade
+~~~~~~~~~~~~~~~~~
+
+The same RTL is also laid out as a 1.2 GHz speed grade (``make
+GRADE=1200``), on the same outline and with the same floorplan, pins, grid,
+clock structure and chains. Only the period of ``clk`` in func mode
+changes, to 833 ps, and with it the bounds that are one period of ``clk``
+(the ``rst_n`` path and the ring crossings). Uncertainty, derates, port
+budgets and the ring and shift clocks are the block's. The stage budget at
+SS becomes:
+
+================================================  ========
+item                                              ps
+================================================  ========
+clock period                                      833
+setup uncertainty                                 -30
+5% derate on a full-length data path              -37
+5% derate on the unshared part of the clock path  -20
+scan flop clock-to-output and setup (SDFHx1)      -105
+local skew                                        -40
+logic and wire left for one stage                 601
+================================================  ========
+
+The pipeline and its cycle counts are those of the 1.0 GHz block, so each
+stage has to do in about 600 ps what it did in 760 ps. A tone then takes
+the same number of cycles in a sixth less time.
+
+Synthesis picks the form of every product and sum from the clock and the
+library, and no option chooses it. At 1.0 GHz the worst path on the signed
+off layout (run R21) ends in 23 stages of a multiplier's carry chain, with
+the full adders' carries rippling from one to the next. Given 833 ps,
+synthesis builds the same multipliers with shorter rows of full adders and a
+carry network of AND-OR cells at the end (the worst product path of run
+R24 has 17 stages). The grade's netlist has 72,154 cells against 70,796,
+1.9% more, and its standard cells fill 48.2% of the frozen core at the
+floorplan against 47.9%.
+
+On the grade's signed-off layout (run R28) the worst setup path keeps
++60.2 ps at SS. It starts at ``u_array.g_job[0].column_q[2]``, behind the
+job's clock gate, and runs through 13 cells of the multiplexers that pick
+the pivot column's entry from the row buffer into
+``u_array.pivot_read_data_q[17]``. The 299 ends within 20 ps of it are the
+array's pivot and write data registers and the product registers of the
+dot products in the rotation cell, the back-substitution unit, the
+generation cell and the phase rotation. The worst hold end at FF keeps
++5.0 ps in both modes.
+
 Threshold voltage
 -----------------
 
@@ -650,6 +697,29 @@ cover. Release 1.1 aimed 100 ps at the tree stage and at global routing. A
 new placement gives a new tree with other skews, but each stage from the
 tree on times the tree it has, so the tree's variation between placements
 needs no margin of its own.
+
+The 1.2 GHz grade chooses its flavours by the same steps and margins,
+save one. Its bank paths are asked to keep 200 ps at SS, so their margin
+is 250 ps, 50 ps over that as the block's 450 ps is over 400 ps. The other
+margins were checked against the grade's own stage losses, measured as
+above on run R24, the grade's first layout, which used the block's margins
+throughout:
+
+====================================  ===========  ==========================
+step                                  margin       loss at the next step
+                                                   (median, one end in 20)
+====================================  ===========  ==========================
+tree stage, estimated wire            90 ps        12.0 ps, 34 ps
+global route, routed estimate         60 ps        3.1 ps, 20 ps
+ECO, flow's extraction                55 ps        -7.8 ps, -3.4 ps (a gain)
+sign-off, its extraction              50 ps
+====================================  ===========  ==========================
+
+Each margin still sits more than the median loss above the next one, and
+sign-off's extraction read no end more than 1.2 ps worse than the flow's,
+so the grade keeps them. On run R28, 71.5% of the grade's cells are RVT,
+23.2% LVT and 5.2% SLVT, and the block leaks 1.71 mW at SS, of which the
+banks 1.03 mW (the 1.0 GHz block: 1.50 mW).
 
 Floorplan
 ---------

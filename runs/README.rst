@@ -470,3 +470,111 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 13,821 cells, 5,618 banks
      - make signoff 53 min
      - ``r22_release.rst``
+   * - R23
+     - as R22, the compute period from one variable, the grade's settings file, chain tails found from the port
+     - GDS, flow only, same DEFs as R21
+     - +56.5 (est.)
+     - 0
+     - +5.8 (est.)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth
+     -
+     - to GDS about 8 min
+     - ``r24_speed_grade.rst``
+   * - R24a
+     - 1.2 GHz grade, the block's settings
+     - tree stage, stopped: a scan_out port behind an inverter pair
+     - +76.1 (est., placement)
+     - 0
+     -
+     -
+     -
+     - 72,154 synth, 78,518 at placement
+     - 19,551 placed
+     - synth 42 s, place 67 s
+     - ``r24_speed_grade.rst``
+   * - R24b
+     - R24a, tails through buffers and inverters
+     - tree stage, stopped: a scan_out buffer replaced by the repair
+     - +76.1 (est., placement)
+     - 0
+     -
+     -
+     -
+     - 72,154 synth
+     -
+     -
+     - ``r24_speed_grade.rst``
+   * - R24
+     - R24b, tails back to the last buffer or inverter pair
+     - GDS, sign-off (all but record), own checks
+     - +61.8 (so)
+     - 0
+     - +5.8 (so)
+     - 101 edges with free tracks (107 at first)
+     - 0
+     - 72,154 synth, 80,389 placed
+     - 14,116 cells, 5,618 banks
+     - tree stage 3 min 52 s, sign-off 42 min
+     - ``r24_speed_grade.rst``
+   * - R25
+     - R24, the grade's bank paths at a 250 ps margin
+     - GDS, sign-off (all but record), own checks, hand-off views
+     - +61.5 (so)
+     - 0
+     - +6.0 (so)
+     - 107 edges with free tracks (111 at first)
+     - 0
+     - 72,154 synth, 80,546 placed
+     - 14,066 cells, 5,618 banks
+     - sign-off 48 min, beside R26
+     - ``r24_speed_grade.rst``
+   * - R26
+     - 1.0 GHz block, clean checkout of 31f581d, ``--record``
+     - GDS, make signoff, PASS
+     - +63.6 (so)
+     - 0
+     - +5.4 (so)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth, 78,514 placed
+     - 13,821 cells, 5,618 banks
+     - make signoff about 85 min, beside R25 and R28
+     - ``r26_record.rst``
+   * - R27a
+     - 1.2 GHz grade, R25's settings, clean checkout of a739585, ``--record``
+     - stopped by hand in the tree stage: R25's abstract differed from release 1.2's
+     -
+     -
+     -
+     -
+     -
+     - 72,154 synth
+     -
+     -
+     - ``r24_speed_grade.rst``
+   * - R27
+     - R25 with the block's pins copied into the grade's floorplan
+     - GDS and abstract, flow only
+     - +55.0 (est.)
+     - 0
+     - +6.0 (est.)
+     - 120 edges with free tracks (189 at first)
+     - 0
+     - 72,154 synth
+     -
+     - to GDS about 9 min
+     - ``r24_speed_grade.rst``
+   * - R28
+     - 1.2 GHz grade, R27's settings, clean checkout of 0ca16d9, ``--record``
+     - GDS, make signoff GRADE=1200, PASS
+     - +60.2 (so)
+     - 0
+     - +5.0 (so)
+     - 120 edges with free tracks (189 at first)
+     - 0
+     - 72,154 synth, 80,711 placed
+     - 14,065 cells, 5,618 banks
+     - make signoff about 70 min, beside R26
+     - ``r26_record.rst``
