@@ -578,3 +578,27 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,065 cells, 5,618 banks
      - make signoff about 70 min, beside R26
      - ``r26_record.rst``
+   * - R29
+     - release 1.3, 1.0 GHz block, clean checkout of a68badc, ``--release``
+     - GDS, make signoff with the release bars, PASS
+     - +63.6 (so)
+     - 0
+     - +5.4 (so)
+     - 7 edges with free tracks
+     - 0
+     - 70,796 synth, 78,514 placed
+     - 13,821 cells, 5,618 banks
+     - make signoff 66 min, beside R30
+     - ``r29_release.rst``
+   * - R30
+     - release 1.3, 1.2 GHz grade, clean checkout of a68badc, ``--release``
+     - GDS, make signoff GRADE=1200 with the release bars, PASS
+     - +60.2 (so)
+     - 0
+     - +5.0 (so)
+     - 120 edges with free tracks (189 at first)
+     - 0
+     - 72,154 synth, 80,711 placed
+     - 14,065 cells, 5,618 banks
+     - make signoff 68 min, beside R29
+     - ``r29_release.rst``
