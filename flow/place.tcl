@@ -18,6 +18,10 @@ report_worst_slack -max
 write_db $::env(RESULTS)/3_3_place_gp.odb
 write_def $::env(RESULTS)/3_3_place_gp.def
 
+# Spare cells
+source flow/spares.tcl
+check_constraints
+
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

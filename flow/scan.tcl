@@ -184,7 +184,12 @@ proc stitch_chain {chain head domains lockup_cell {lockup_by_launch 0}} {
             }
         }
         [$inst findITerm SI] connect $previous_net
-        set previous_net [[$inst findITerm QN] getNet]
+        # A spare flop drives nothing until a fix uses it, so its chain hop gets a net of its own.
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block [$inst getName]_scan]
+        }
+        set previous_net [$output getNet]
         set previous_inst $inst
     }
     return $previous_net

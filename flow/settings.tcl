@@ -34,6 +34,29 @@ set scan_sync_pattern {*sync*}
 # Placement
 set place_density 0.60
 
+# Spare cells
+# Islands stand on a grid of equal steps of at most 30 um over the standard-cell area, and halfway between its
+# targets wherever eight or more flops of the control units fall in the half-step square around one. Each island
+# has two rows and its own tie cells.
+set spare_pitch 30.0
+set spare_control_units {u_seq u_regs u_ring_hop u_stream_in u_stream_out u_port_in u_link_rx u_link_tx}
+set spare_control_flops 8
+set spare_bank_clearance 5.0
+set spare_flavour L
+set spare_island_lower {TIELOx1 SDFHx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx2}
+set spare_island_upper {TIEHIx1 SDFHx1 AOI21x1 OAI21x1 AOI22x1 XOR2x1 HB1xp67}
+set spare_ring_unit u_ring_hop
+set spare_ring_flops 6
+set spare_ring_reach 40.0
+# Every standard cell must lie within 30 um of a spare flop of clk, or 50 um inside a bank channel, which holds
+# no island. Distances are measured centre to centre, along x and y.
+set spare_distance 30.0
+set spare_channel_distance 50.0
+# The output stream port, the registers and the ring hop stand in the bank channels, so each control unit is
+# held instead to six spare flops of clk within the channel distance of its flops' median, half as many again as
+# metal revision 1 used.
+set spare_unit_flops 6
+
 # Timing repair
 # Setup repairs aim 50 ps past the clock at placement, and the hold repairs keep that much. After the tree the
 # margins count back from the 50 ps that sign-off must keep at SS, by what each later stage took from the ends

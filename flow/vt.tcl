@@ -39,11 +39,12 @@ proc clock_cells {} {
     return $cells
 }
 
-# Cells that keep their flavour: the clock network and the synchronizer stages
+# Cells that keep their flavour: the clock network, the synchronizer stages and dont_touch cells
+# The spare gates are dont_touch, and the database refuses a new master for them.
 proc vt_fixed_cells {sync_pattern} {
     set fixed [clock_cells]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $sync_pattern [$inst getName]]} { dict set fixed [$inst getName] 1 }
+        if {[string match $sync_pattern [$inst getName]] || [$inst isDoNotTouch]} { dict set fixed [$inst getName] 1 }
     }
     return $fixed
 }

@@ -66,8 +66,14 @@ close $index
 # Delay cells and the pins they pad
 # A delay cell that drives another is followed on to the first pin beyond it, so every cell of a chain is
 # counted by the end that the chain pads.
+# A spare delay cell counts once a fix has taken it, and not while its input stays on its island's tie net.
 proc is_delay_cell {inst} {
-    expr {[string match eco_hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]}
+    if {![string match eco_hold* [$inst getName]] && ![string match HB* [[$inst getMaster] getName]]} { return 0 }
+    if {[string match spare_* [$inst getName]]} {
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [string match spare_*_low [$input getName]]} { return 0 }
+    }
+    return 1
 }
 
 proc padded_pins {inst} {
