@@ -7,7 +7,16 @@ file mkdir $out
 foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
-set_dont_use $::env(SYNTH_DONT_USE)
+# A metal revision's logic may use only the spare cells' types, so every other cell is barred.
+if {[info exists ::env(SYNTH_ONLY_CELLS)]} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        if {[get_name $cell] ni $::env(SYNTH_ONLY_CELLS)} { lappend barred $cell }
+    }
+    set_dont_use $barred
+} else {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 set_thread_count $::env(SYNTH_THREADS)
 
 # Registers and design rules

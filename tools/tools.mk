@@ -36,6 +36,15 @@ define SYNTHESIZE
 	$(call check_log,$(BUILD)/logs/synth.log,$(SYNTH_STOP_MESSAGES))
 endef
 
+# Synthesis of a metal revision's logic: module $(1) of file $(2) with constraints $(3), onto the cells $(4) alone
+define SYNTHESIZE_LOGIC
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	SYNTH_OUT=$(dir $@) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_LIBS="$(call slow_libs,LVT)" \
+	SYNTH_DONT_USE= SYNTH_ONLY_CELLS="$(4)" SYNTH_THREADS=$(THREADS) \
+		$(GATESYN) tools/synth.tcl > $(BUILD)/logs/synth_logic.log 2>&1 || { tail -20 $(BUILD)/logs/synth_logic.log; exit 1; }
+	$(call check_log,$(BUILD)/logs/synth_logic.log,$(SYNTH_STOP_MESSAGES))
+endef
+
 # Cell count by module, from a build that keeps every module apart
 synth-modules: $(BUILD)/synth/qrd.v
 	@mkdir -p $(BUILD)/synth_modules
@@ -52,20 +61,24 @@ define layout
 	$(call check_log,$(BUILD)/logs/$(1).log,$(LAYOUT_STOP_MESSAGES))
 endef
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist, or a metal revision's, with the RTL
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so it runs in the real build
 # folder with its inputs one level down. Scan is held off and the scan outputs leave both sides.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
+# A revision's netlist holds the RVT cells that the threshold step gave the base, and its spare flops take the
+# names of the registers they hold.
+EQ_REGISTER_NAMES = $(if $(REVISION),$(BUILD)/reports/register_names.txt)
+EQ_LIB_FILES = $(if $(REVISION),$(TREE_LIB_FILES),$(LIB_FILES))
 EQ_BUDGET_S ?= 3600
 
-equiv: $(BUILD)/3_place.odb
+equiv: $(BUILD)/$(EQ_STAGE).odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --blackbox fakeram_256x64 \
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIB_FILES)) --blackbox fakeram_256x64 \
 		--remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) \
 		> $(BUILD)/logs/eqcheck_ref.log 2>&1
-	$(PYTHON) tools/eq_netlist.py $(BUILD)/3_place.v $(EQ_DIR)/in/net.v
+	$(PYTHON) tools/eq_netlist.py $(BUILD)/$(EQ_STAGE).v $(EQ_DIR)/in/net.v $(EQ_REGISTER_NAMES)
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(subst $() ,$(comma) ,$(LIB_FILES))|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
+	sed -e 's|@LIBS@|$(subst $() ,$(comma) ,$(EQ_LIB_FILES))|' -e 's|@BUDGET@|$(EQ_BUDGET_S)|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > ../logs/eqcheck.log 2>&1
 
