@@ -6,16 +6,29 @@ DESIGN := qrd
 # Empty for the 1.0 GHz block, 1200 for its 1.2 GHz grade. A grade has its own sign-off configuration, build
 # folder and layout settings, and constraints/func.sdc takes the period from QRD_GRADE.
 GRADE ?=
-CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))
+
+# Metal revision
+# Empty for a base layout, 1 for metal revision 1 of the 1.0 GHz block. A revision builds its patched RTL, model
+# and testbench as a copy in its own build folder, and its layout from the base's routed database.
+REVISION ?=
+ifneq ($(and $(GRADE),$(REVISION)),)
+$(error metal revisions are made on the 1.0 GHz block only)
+endif
+CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))$(if $(REVISION),_eco$(REVISION))
+DESIGN_FILE := $(if $(REVISION),design_eco$(REVISION).json,design.json)
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
 export QRD_GRADE := $(GRADE)
 export GRADE_SETTINGS
 BUILD ?= build/$(CONFIG)
+# Database that sign-off, the own checks and the hand-off views read
+FINAL_STAGE := $(if $(REVISION),8_metal_eco,7_eco)
+# Netlist that the equivalence check proves equal to the RTL: the placed one, or a revision's own
+EQ_STAGE := $(if $(REVISION),8_metal_eco,3_place)
 THREADS ?= 8
 PYTHON ?= python3
 
 # Sources
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 
 # Kit
@@ -55,7 +68,7 @@ PIN_DEF := $(if $(GRADE),$(BLOCK_BUILD)/2_1_floorplan.def)
 FLOORPLAN_INPUTS := $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(PIN_DEF)
 SCAN_SWAP_INPUTS := $(FLOW_COMMON) flow/scan_swap.tcl
 SCAN_STITCH_INPUTS := $(FLOW_COMMON) flow/scan.tcl flow/scan_stitch.tcl
-PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl
+PLACE_INPUTS := $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
 
 include tools/tools.mk
 
@@ -167,6 +180,9 @@ clean:
 # Clock tree, routing, GDS, ECO and hand-off views
 include flow/route.mk
 
+# Metal revision
+include flow/revision.mk
+
 # Own checks that sign-off does not make
 include scripts/checks.mk
 
@@ -182,11 +198,12 @@ SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) $(BUILD)/7_eco.gds
+	$(MAKE) $(BUILD)/$(FINAL_STAGE).gds
 	status=0; \
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_OPTIONS) || status=1; \
-	for check in check-clocks check-vt scan-sim xsim bank-table hold-table check-floorplan; do \
+	for check in check-clocks check-vt scan-sim xsim bank-table hold-table $(if $(REVISION),equiv); do \
 		$(MAKE) $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) check-floorplan $(if $(REVISION),REVISION=) || { echo "check-floorplan FAILED"; status=1; }; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

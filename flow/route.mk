@@ -109,8 +109,8 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco | $(BUILD)/6_final.odb $(GATE_LIB_DIR)/d
 # the ECO's database, or from the final one with HANDOFF_FROM=final. The parasitics are sign-off's own extraction
 # of the same DEF at each corner, so sign-off must have run on that DEF first, and each timing model reads its
 # corner's file in a session of its own.
-HANDOFF_FROM ?= eco
-HANDOFF_STAGE := $(if $(filter eco,$(HANDOFF_FROM)),7_eco,6_final)
+HANDOFF_FROM ?= $(if $(REVISION),metal_eco,eco)
+HANDOFF_STAGE := $(if $(filter metal_eco,$(HANDOFF_FROM)),8_metal_eco,$(if $(filter eco,$(HANDOFF_FROM)),7_eco,6_final))
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SIGNOFF_DIR ?= build/signoff/$(CONFIG)
 HANDOFF_ENV = HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBRARY=$(CONFIG)

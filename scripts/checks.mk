@@ -2,9 +2,9 @@
 
 include tools/xsim.mk
 
-CHECKS ?= build/checks$(if $(GRADE),_$(GRADE))
-LAYOUT_DEF ?= $(BUILD)/7_eco.def
-FINAL_NETLIST ?= $(BUILD)/7_eco.v
+CHECKS ?= build/checks$(patsubst $(DESIGN)%,%,$(CONFIG))
+LAYOUT_DEF ?= $(BUILD)/$(FINAL_STAGE).def
+FINAL_NETLIST ?= $(BUILD)/$(FINAL_STAGE).v
 SCAN_CHAIN_REPORT ?= $(BUILD)/scan_chains_cts.txt
 SIGNOFF_PARASITICS ?= build/signoff/$(CONFIG)/parasitics
 BANK_TABLE ?= $(BUILD)/bank_paths.rst
