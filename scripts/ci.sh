@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: model, unit benches, sign-off's function group, the flow through placement and the
-# equivalence of the placed netlist, for the 1.0 GHz block and its 1.2 GHz grade. Every step runs; the summary
-# line counts them.
+# equivalence of the placed netlist, for the 1.0 GHz block and its 1.2 GHz grade, and the testbench of metal
+# revision 1 on its patched copy. Every step runs; the summary line counts them.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,7 +16,7 @@ SIGNOFF_GROUPS=${SIGNOFF_GROUPS:-lock,design,bench,coverage,mutants}
 FLOW_THREADS=${FLOW_THREADS:-6}
 SIGNOFF_CORES=${SIGNOFF_CORES:-9}
 
-STEPS="model unit signoff-function flow equiv grade-flow grade-equiv"
+STEPS="model unit signoff-function revision-bench flow equiv grade-flow grade-equiv"
 mkdir -p build/ci
 for name in $STEPS; do
     rm -f "build/ci/$name.log" "build/ci/$name.result"
@@ -41,9 +41,15 @@ signoff_function() {
     signoff run signoff/qrd.toml -j "$SIGNOFF_CORES" --only "$SIGNOFF_GROUPS"
 }
 
+# Metal revision 1 is judged on its patched copy of the RTL, model and testbench, which make builds first.
+revision_bench() {
+    make eco-src REVISION=1 && signoff run signoff/qrd_eco1.toml -j "$SIGNOFF_CORES" --only lock,design,bench
+}
+
 # The function group is the longest step, so it starts at once and the short steps go ahead of the flow.
 signoff_lane() {
     step signoff-function signoff_function
+    step revision-bench revision_bench
 }
 
 flow_lane() {
