@@ -302,3 +302,126 @@ are kept where they decided the fix.
        with the tone into the store.
      - bench ``test=store`` (count changed with three tones inside; fails on
        an RTL variant that reads the live value)
+
+Release 1.4: spare cells and metal revision 1
+---------------------------------------------
+
+The plan of release 1.4 (spare cells in both base layouts, and a metal-only
+change that marks saturated tones and vectors in header bit 17, metal
+revision 1) was reviewed twice against the requirements, the rule of the
+interface document (Saturation flags) and the plan. The first review's
+findings, DR-33 to DR-37, were fixed in the plan before work began. The
+second review read the rule, the spare plan in ``flow/settings.tcl`` and the
+placed base of run R31a, and gave DR-38 to DR-41. Bench runs named here are
+those of the revision's testbench (``eco/tb.patch``) on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - DR-33
+     - A net that the revision taps or cuts may run on M6 or M7 in the base,
+       for example a pulse from the stream receiver on the south edge to
+       STATUS beside the ring hop on the north edge. Destroying and routing
+       the whole net again, as a timing ECO does, removes its M6 segment and
+       fails the held layers although no held net was touched.
+     - high
+     - A changed net keeps its base wiring and gets only a new branch, tapped
+       on its own M2 to M5 wire. A net that only loses pins loses only the
+       stub to them, or its whole wire where it lies on M1 to M5 alone.
+     - sign-off's ``frozen`` check on ``qrd_eco1`` (M6 to M9 and V5 to V8
+       held); the list of changed nets with their base layers in the
+       revision's run record
+   * - DR-34
+     - With every spare flop on ``clk``, a fix of CONFIG or the ring side
+       must either bring a ring signal into a ``clk`` flop without a
+       synchronizer or move a spare's clock pin onto the ring tree, a new
+       sink that fails the frozen clock tree.
+     - medium
+     - Six spare flops stand beside the ring hop on the ring domain's clock
+       after its multiplexer, on the ring run of the last chain.
+     - ``make check-floorplan`` (spare flops by clock); ``make scan-sim``
+       through the ring run
+   * - DR-35
+     - The first statement of the flag rule listed the reciprocal, which
+       never raises an event, and left out the phase multiplier, which does
+       (row 0 with (20000, 20000) and (30000, 30000) saturates the phase
+       product's real part at 42,422). A host vector's own clamped field set
+       STATUS bit 0 and reached no header.
+     - medium
+     - The rule names each source by unit and step, and a results header
+       also takes its vector's own clamp.
+     - cases 15 to 21 against the patched model; bench ``test=arith`` (flag
+       step); ``model/check_model.py`` of the model patch (each source alone)
+   * - DR-36
+     - The first statement of the base floors used the grade's for both
+       configurations, 200 ps on bank paths and 1,000 delay cells, where the
+       block asks 400 ps and release 1.2 set 461. Islands beside the ports
+       would also have stood in the channels between bank pairs, where the
+       block keeps 9 ps over its 400 ps.
+     - medium
+     - Floors for each configuration, and no island in a bank channel or
+       halo.
+     - ``make bank-table`` and ``make hold-table`` of each base;
+       ``make check-floorplan`` (no island in a channel)
+   * - DR-37
+     - The base testbench cannot fail on the revision only at the new
+       fields: it checks the ID in every run, and it matches headers by the
+       whole word, so the first flagged header leaves every later block of
+       the run unmatched until the run's time limit.
+     - low
+     - The ID failure in every run and the loss of step at the first flagged
+       header are expected, and each run's first failure is recorded.
+     - the base testbench on the revision's netlist, in the revision's run
+       record
+   * - DR-38
+     - The plan asked for islands denser beside the control units and for
+       none in the bank channels, but the output stream port and the ring hop
+       stand in the south and north channels. On R31a 123 of the 135 flops
+       of ``u_stream_out`` had no spare flop within 30 um (nearest 34.5 um at
+       the median, 41.6 um at worst).
+     - medium
+     - The spare plan gives what a channel unit can reach instead of
+       "denser": a count of spare flops within the channel distance of each
+       control unit's flops, held by the floorplan check.
+     - ``make check-floorplan`` (spare flops within reach of each control
+       unit) and its bad case
+   * - DR-39
+     - A design that takes a tone's flag from its slot when the finished-row
+       header is formed puts one event into two headers: an error result
+       held on m_axis across the end of tone n's merge lets tone n+2 load
+       into the freed slot with a clamped field before tone n's header goes
+       out.
+     - medium
+     - The store keeps a flag of its own, loaded through the merge or
+       finishing pass and held after it (``store_saturated_q``), so the
+       revision needs four flops in all.
+     - bench ``test=arith``: an error result held 6,714 cycles on m_axis
+       while tone 72 (clamped) loads into the slot that tone 70's merge
+       freed, tone 70 clean and 72 flagged, then the same with the flagged
+       tone first
+   * - DR-40
+     - A clamp in payload word 0 of a host vector comes in the same cycle as
+       ``vector_begin``. If the clear won, the clamp would be lost and the
+       results header would read 0 while STATUS bit 0 is set. No case had
+       such a vector.
+     - low
+     - A set wins over the clear in the same cycle (specification, Metal
+       revision 1).
+     - bench ``test=arith``: case 22, whose vector 0 has -32768 in payload
+       word 0 sent right after its header, flagged results
+   * - DR-41
+     - A dropped host vector with a clamped field, sent while an accepted
+       vector is solved, would mark the accepted vector's results if the flag
+       took every vector clamp.
+     - low
+     - Only a clamp in a vector that the port is taking sets the flag, and
+       the rule says so.
+     - bench ``test=arith``: a clamped vector for tone 123, not in the
+       store, dropped while tone 76's vector 1 is solved, results 0x00 and
+       error result 0x01

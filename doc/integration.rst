@@ -30,6 +30,13 @@ word registers room in placement, and keeps a larger hold margin in the
 timing ECO where an input port feeds the end. Hold is met with 431 delay
 cells (run R21).
 
+Release 1.4, which has passed its record runs (R34 to R36) but not yet its
+release runs, adds spare cells to both grades and metal revision 1 of the
+1.0 GHz block (see Spare cells and metal revision 1). Its bases keep the
+outline, pins, LEF, grid, clock structure and chains' ports of release 1.3.
+Their own figures are in the README and ``runs/r31_spares.rst``, and the
+figures elsewhere in these notes stay those of release 1.3's layouts.
+
 Figures measured on the 1.0 GHz block's layout come from run R21, the
 ``make signoff`` run from a clean checkout that signed release 1.2 off and
 recorded its figures. The release run R22 built release 1.2 again to the
@@ -129,6 +136,48 @@ models instead.
 The banks are empty cells in the GDS, and sign-off took them as black boxes.
 The chip merges its own layout of ``fakeram_256x64`` (16.72 x 42.0 um, pins
 and supply stripes on M4) before its DRC and LVS.
+
+Spare cells and metal revision 1
+--------------------------------
+
+From release 1.4 both grades carry spare cells, so that a fix after tape-out
+can be made in metal. They stand in 68 islands of 16 cells over the
+standard-cell area of the 1.0 GHz block (60 in the grade's), each with 2
+NAND2, 2 NOR2, 2 inverters, a buffer, AOI21, OAI21, AOI22, XOR2, a delay
+cell, 2 scan flops and its own tie cells, and 6 flops on the ring domain's
+clock stand beside the ring hop. The specification's Floorplan section gives
+the plan. The islands keep out of the banks' halos and the channels between
+bank pairs, and change nothing at the ports or in the abstract: both LEFs
+equal release 1.2's byte for byte. The spare flops are on the scan chains,
+which grow from 1,218 and 1,219 flops to 1,227 and 1,228, and the chip's
+test program must shift that many.
+
+.. image:: ../runs/r31_islands.png
+   :width: 400
+   :alt: spare islands over the placed block, run R31b
+
+The picture is the placed block of run R31b: banks green, the areas closed to
+islands dark red, the islands of ``clk`` yellow and the ring island magenta.
+
+Metal revision 1 is the first such fix, on the 1.0 GHz block. Its own views
+come from ``make handoff REVISION=1`` in ``build/qrd_eco1/handoff/`` under
+the same file names as the base's. What the chip sees:
+
+- The ID register reads 0x5152_D011, where the base reads 0x5152_D001.
+  Bits 7:4 give the metal revision, so software can tell whether header bit
+  17 means anything.
+- Bit 17 of a finished-row header is 1 when the tone saturated, and bit 17
+  of a results header when that host vector's solve saturated or one of its
+  own fields of -32768 was clamped (the interface document, Saturation
+  flags). Error results keep flags 0x01, and link blocks flags 0x00.
+- Ports, pins, STATUS, link blocks, every cycle count and the throughput are
+  those of the base. The LEF equals the base's.
+
+The revision changes wires and vias on M1 to M5 alone. Every cell, fill
+included, stands where the base put it, and M6 to M9 and the vias from V5 up
+are the base's (sign-off's ``frozen`` check), so the masks that differ from
+the base are M1 to M5 and V1 to V4. Front-end masks and M6 to M9 are
+shared.
 
 The 1.2 GHz grade
 -----------------

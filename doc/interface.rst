@@ -62,7 +62,8 @@ Each port is driven in the sign-off setup by a BUFx4_ASAP7_75t_L and loaded
 with 4 fF. The scan ports are timed in the shift constraints only. The top
 module has one parameter, ``ROTATION_CELLS`` (1 to 3, 1 as delivered), which
 changes throughput and nothing at the ports. The low digit of the ID register
-gives its value.
+gives its value, and the next digit the metal revision (0 in the base layout,
+1 after the metal-only change described under Saturation flags).
 
 Words and blocks
 ----------------
@@ -75,8 +76,10 @@ bits      field
 63:48     marker, exactly 0x8000
 47:32     sequence number of the tone (below)
 31:24     kind (table below)
-23:16     flags. On output, bit 16 marks an error result and the other bits
-          are 0. On input the byte is ignored.
+23:16     flags. On output, bit 16 marks an error result. In metal revision
+          1, bit 17 marks a finished-row or results block whose tone or
+          vector saturated (see Saturation flags). The other bits are 0, and
+          in revision 0 so is bit 17. On input the byte is ignored.
 15:0      tone number
 ========  ===================================================================
 
@@ -151,7 +154,90 @@ A results block carries the tone number and sequence number of the tone
 that the store holds, and x_0 to x_15. When a host vector is dropped, the
 engine sends an error result instead: a results header with the dropped
 vector's tone number, sequence number 0 and flags 0x01, followed by 8 words
-of 0, with tuser 1. Only an error result has a nonzero flags byte.
+of 0, with tuser 1. In revision 0 only an error result has a nonzero flags
+byte. In revision 1 a results block can also carry flags 0x02, and an error
+result still carries exactly 0x01.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+STATUS bit 0 says that something saturated, but not in which tone. Two tones
+are in flight at any time, and a ring read of STATUS takes longer than the gap
+between one tone's finished-row block and the next tone's local step, so the
+host cannot use STATUS to find the block that holds a saturated entry. Metal
+revision 1 (ID bits 7:4 read 1) therefore marks each finished-row and results
+block in bit 17 of its header. In revision 0 the bit is always 0.
+
+A finished-row header has bit 17 set exactly when at least one of these
+saturation events belongs to its tone:
+
+- the stream receiver replaced an input field of -32768 in a payload word of
+  the tone's channel block
+- a pivot magnitude saturated in the generation cell, at the start of a
+  column or after a rotation, during the tone's local step or its merge
+- an entry saturated in a rotation cell during the tone's local step or its
+  merge, including an entry that is then written as exact zero
+- an entry of a finished row saturated in the phase multiplier, during the
+  tone's merge or its finishing pass
+
+The reciprocal of a diagonal never saturates and raises no event. The link
+receiver does not clamp, so a field of -32768 in a peer block raises no event
+of its own, but a rotation of the merge that it enters can.
+
+A results header has bit 17 set exactly when the solve of that host vector
+saturated (t or x_i of any row) or the stream receiver replaced a field of
+-32768 in the vector's own payload. The tone's flag is not repeated in its
+results. Every other header keeps its flags:
+
+================  ==============================  ==========================
+block             bit 17                          flags byte
+================  ==============================  ==========================
+finished rows     the tone's events above          0x00 or 0x02
+results           the vector's solve and clamp     0x00 or 0x02
+error result      never                            0x01
+link rows         never                            0x00
+================  ==============================  ==========================
+
+Every event that sets STATUS bit 0 then sets bit 17 in exactly one header,
+unless its tone or vector never gets a header. STATUS bit 0 alone shows the
+events of:
+
+- a tone dropped at the merge check (a tone mismatch, STATUS bit 1)
+- a channel block or host vector discarded as malformed (STATUS bit 2)
+- a host vector dropped with an error result (STATUS bit 4), which is every
+  vector while ``vectors_per_tone`` is 0
+- tones and vectors lost to a compute reset. The reset clears STATUS too, so
+  these events are seen only by a STATUS read made before it.
+
+The flags are not sticky and a STATUS clear does not touch them. The flag of
+a block is fixed when the block's header is formed, which is after the last
+step of its tone or the end of its solve, so back-pressure on m_axis delays
+the header but never changes its flags.
+
+For example, take tones 5 and 6 (sequence numbers 0x0105 and 0x0106) with
+the merge on and two vectors a tone. Tone 5 is in local slot A and its
+channel block is clean, but its peer block holds a column whose norm over the
+merged rows is above 7.8, so a rotation cell saturates in tone 5's merge.
+Tone 6 loads into slot B while tone 5 merges, and its local step runs while
+tone 5's rows go out. No solve saturates, but the second vector of tone 6
+holds a field of -32768. m_axis then carries:
+
+=====================  =====================  ===================================
+block                  header                 bit 17
+=====================  =====================  ===================================
+finished rows, tone 5  0x8000_0105_0302_0005  1, rotation cell in tone 5's merge
+results, tone 5        0x8000_0105_0400_0005  0
+results, tone 5        0x8000_0105_0400_0005  0
+finished rows, tone 6  0x8000_0106_0300_0006  0, the merge event was tone 5's
+results, tone 6        0x8000_0106_0400_0006  0
+results, tone 6        0x8000_0106_0402_0006  1, the vector's own clamped field
+=====================  =====================  ===================================
+
+STATUS bit 0 was set twice, and a host that clears it after reading tone 5's
+blocks still sees it set again later. Had a third vector of tone 6 been sent
+with the same clamped field, it would have been dropped as one too many and
+answered with the error result 0x8000_0000_0401_0006, and its clamp would
+have shown in STATUS alone.
 
 Input stream
 ------------
@@ -286,8 +372,10 @@ Register map
 =======  ============  ======  ========================  ==============================================
 address  name          domain  access                    content
 =======  ============  ======  ========================  ==============================================
-0x00     ID            ring    read                      0x5152_D000 plus ROTATION_CELLS
-                                                         (0x5152_D001 as delivered)
+0x00     ID            ring    read                      0x5152_D000 plus 16 times the metal
+                                                         revision plus ROTATION_CELLS
+                                                         (0x5152_D001 in revision 0,
+                                                         0x5152_D011 in revision 1)
 0x01     CONFIG        ring    read, write               [0] enable, [1] merge_enable,
                                                          [2] forward_enable, [6:4] vectors_per_tone
                                                          (0 to 7). Other bits read 0. Reset value 0.
@@ -386,6 +474,13 @@ resource, or says that the order is free.
        vector that arrives before its tone has reached the store, for example
        the first block after a reset, and for any vector with
        ``vectors_per_tone`` at 0.
+   * - saturation events of the two tones in flight (revision 1)
+     - Each event goes to the flag of the block that raised it: a clamp to
+       the channel block or host vector being received, an event of the
+       generation cell, a rotation cell or the phase multiplier to the tone
+       whose step is running (one step runs at a time), and an event of the
+       back-substitution to the vector being solved. One tone's events never
+       reach the other tone's header.
    * - the host's ordering rule
      - The host sends tone n's vectors after the header of tone n's
        finished-row block has left on m_axis, and before the channel rows of

@@ -783,6 +783,127 @@ from where one tree bounded in skew reaches every register and the SRAM
 clock pins. The limits are 350 ps of insertion and 80 ps of skew, measured in
 func mode.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out should need new metal only, so the base layout carries
+spare gates and flops in small islands spread over the standard-cell area.
+We sized them from the fixes that this block is likely to need. The metal
+revision of release 1.4, which marks saturated tones in bit 17 of the
+finished-row and results headers and changes the ID register, needs a flag
+for each tone in flight and for the results, set by the saturation events
+and cleared when its tone or vector starts, a multiplexer into each header
+and a changed constant. That comes to about 6 to 12 flops and 40 to 80
+two-input gates spread over the sequencer, the stream output, the registers
+and the ring hop. The other fixes we plan for are smaller: a STATUS or
+CONFIG bit (a flop and a few gates in the ring domain), a changed reset value
+(a tie cell and a gate), or a gate added in a control path (a NAND, NOR or
+AOI with an inverter).
+
+Every island holds the same cells in two rows of abutting cells, with its
+own tie cells:
+
+===========  =====  ==================================================================
+cell         count  typical use
+===========  =====  ==================================================================
+NAND2x1      2      enables and decodes
+NOR2x1       2      enables and decodes
+INVx1        2      polarity, and the select's complement for the AOI22
+BUFx2        1      a long wire, or a few ps of hold
+AOI21x1      1      a flag that is set and held (with an inverter)
+OAI21x1      1      the same with the other polarity
+AOI22x1      1      a two-input multiplexer, with an inverter on the select
+XOR2x1       1      a compare or a parity bit
+HB1xp67      1      hold padding on a new path between leaves of the tree
+SDFHx1       2      a flag or a pipeline stage
+TIELOx1      1      ties every spare input low, and gives a constant 0
+TIEHIx1      1      a constant 1, for a reset value or an ID bit
+===========  =====  ==================================================================
+
+An island thus gives 12 gates, about 13 two-input equivalents, and 2 flops,
+in 3.8 by 0.54 um. The gates take the kit's x1 drive, the smallest that
+synthesis may use, and a BUFx2 for wires of 30 um or more.
+
+The islands stand on a grid that splits the core into 7 by 7 equal steps of
+27.0 by 29.7 um (``spare_pitch`` of 30 um at most), with a target in the
+middle of each step. A target half a step between them is added wherever 8
+or more flops of the control units (``u_seq``, ``u_regs``, ``u_ring_hop``,
+``u_stream_in``, ``u_stream_out``, ``u_port_in``, ``u_link_rx`` and
+``u_link_tx``) lie in the 13.5 by 14.9 um square around it. No island
+stands on a bank or within 5 um of it (its 2 um halo and the 3 um read
+strip), in the channel between the two banks of a side, or in a bank
+register region. These hold the bank wiring, the read and crossbar
+registers and the hold cells of the bank paths, which keep only 9 ps over
+their 400 ps floor (run R21). A target in a closed area moves to the
+nearest legal spot within 14.9 um (half the larger step), and islands stand
+at least 7.5 um apart, a quarter of the pitch. On run R31b the grid gives
+47 islands (the two targets in the north and south channels find no room)
+and the control units' flops add 21.
+
+Every standard cell must have a spare flop of ``clk`` within 30 um, measured
+centre to centre along x and y. The farthest point of a step is 13.5 +
+14.9 = 28.4 um from its target, so the grid meets that wherever its islands
+stand on their targets. Cells inside a bank channel have no island nearer
+than the channel's mouth, and for them the limit is 50 um. On run R31b the
+farthest cells are 28.0 um and 47.5 um away. The sequencer, the stream
+input, the input port and both link ports have 3 to 6 islands within 20 um
+of the median of their flops, so a share of the example above, 10 to 20
+gates and 2 or 3 flops in one unit, fits in two islands with wires under
+20 um. The stream output's registers sit in the south channel, 36 um from
+the nearest island, and a 40 um wire adds about 20 ps at SS (the platform's
+32 ohm and 0.17 fF a um, driven by an x1 gate). The registers and the ring
+hop sit in the north channel, but they are clocked at 100 MHz.
+
+Because these three units stand where no island may, the floorplan check
+holds every control unit to a reach rather than a density: at least six
+spare flops of ``clk`` within the channel distance (50 um) of the median of
+its flops (``spare_unit_flops``), half as many again as the four that metal
+revision 1 uses. On run R31b the output stream port has 10, the registers and
+the ring hop 12 each, and the other units 32 to 42. The 1.2 GHz grade's
+fewer control islands leave the ring hop 6, the registers 7 and the output
+stream port 8.
+
+The ring domain gets an island of its own: six flops and a tie cell
+(``spare_ring_flops``), at the legal spot nearest the median of the ring
+hop's flops (25 um on run R31b, at the north channel's mouth), clocked by
+the output of ``u_ring_clock_mux``. A fix of CONFIG, STATUS or the ring side
+then finds flops in its own domain and needs neither a crossing nor a new
+sink on the ring tree.
+
+With 68 islands of 16 cells and the ring island of 7, the base holds 1,095
+spare cells (1.4% of the placed cells) in 134 um2 (1.0% of the standard-cell
+area): 136 flops on ``clk``, 6 on the ring clock, 136 each of NAND2, NOR2
+and inverters, 68 each of the other gates, 69 TIELO and 68 TIEHI. The
+control targets follow the placed flops, so the 1.2 GHz grade, whose
+placement differs, gets 47 grid and 13 control islands (967 spare cells in
+119 um2, run R32a), with its farthest cells 28.3 um and 47.8 um from a spare
+flop and its ring island 33 um from the ring hop.
+
+Each spare flop has its D pin tied low and ``scan_en`` on SE. The grid's
+flops hang on the net of the ``clk`` port, ahead of every clock gate, so the
+tree builder gives them ungated leaves, and a fix that uses one leaves the
+tree's cells, places and sinks alone. The tree stage stitches them into the
+16 chains like any other scan flop, the ring island's into the ring domain's
+run in the last chain, so a used spare flop stays testable and no coverage is
+lost. The chains grow from 1,218 and 1,219 flops to 1,227 and 1,228.
+
+The gates and tie cells are LVT and dont_touch. The threshold step leaves
+them in LVT, so a fix gets the fast flavour, which it could not change in
+metal. The flops are left to the threshold step like every other flop, and
+with no path through them they take RVT, as 94% of the block's flops do.
+At SS, by the mean of each cell's leakage states, an island's gates leak
+122 nW and its two RVT flops 7 nW, so the spares add about 9 uW (68 x 122
+nW and 142 x 3.7 nW) against the 50 uW between the block's 1.50 mW and its
+1.55 mW floor, and the 60 uW that the 1.2 GHz grade has. The timer, with
+every tied input low, gives them 6.1 uW on run R31b, whose hand-off view
+leaks 1.518 mW at SS.
+
+A fix takes a gate's inputs off the island's tie net (``spare_N_low``) and
+joins them to its own signals, so the only base wire that it cuts belongs to
+the island. On run R31b the tie nets are routed on M1 to M3, with a short M4
+jog in 41 of the 69, all within the M1 to M5 that a metal-only fix may
+change.
+
 Clock tree
 ----------
 
@@ -873,3 +994,169 @@ largest entry error of R must stay within 4 x 10^-3 of the largest column
 norm of the input. Over the present cases the worst figures are 2.7 x 10^-3
 and 2.1 x 10^-3. A -40 dB crosstalk tone lands within about 6 LSB of
 numpy's R, most of which comes from the 11 fraction bits of c and s.
+
+Metal revision 1
+----------------
+
+Metal revision 1 tells the host which tone or host vector saturated. STATUS
+bit 0 is sticky for the whole engine, and with two tones in flight a ring
+read cannot say which finished-row block or results block holds the
+saturated entry. The revision sets bit 17 of a finished-row header when its
+tone saturated and bit 17 of a results header when its vector did, and ID
+bits 7:4 read 1 so that software knows the bit is meaningful. The rule is
+given in the interface document (Saturation flags). Ports, pins, STATUS,
+link blocks and every cycle count stay as they are, and the change is made
+in metal on spare cells, so it adds four flops and about fifty two-input
+gates.
+
+Flags
+~~~~~
+
+Every saturation event already reaches STATUS through one of three
+registered pulses. We attach each pulse to a tone by the state that the
+sequencer and the input port hold in the same cycle:
+
+==============================  =========================================  =========================================
+pulse (base register)           raised by                                  belongs to
+==============================  =========================================  =========================================
+``u_stream_in.clamped_q``       an input field of -32768 in a data word    the block that ``u_port_in.stream_state_q``
+                                                                           is taking: a channel block into slot
+                                                                           ``stream_slot_q``, the host vector in
+                                                                           the store, or a dropped block
+``u_sweep.evt_saturation``      the generation cell, a rotation cell or    the tone in ``u_seq.step_slot_q``
+                                the phase multiplier
+``u_solve.evt_saturation``      the back-substitution                      the vector in the store
+==============================  =========================================  =========================================
+
+The revision adds four registers to ``qrd_seq``. Each resets synchronously
+from ``rst_sync_n`` like the other control flops, so it maps to a spare scan
+flop without a reset pin.
+
+========================  ========================================================  ========================================
+register                  set or loaded by                                          cleared by
+========================  ========================================================  ========================================
+``slot_saturated_q[s]``   a clamp in a channel block going into slot s, or a step   ``load_begin`` for slot s (a set in the
+                          event while ``step_slot_q`` is s                          same cycle wins)
+``store_saturated_q``     loaded from ``slot_saturated_q[step_slot_q]`` in every    loaded again by the next tone's merge or
+                          cycle of a merge or finishing pass, held otherwise        finishing pass
+``vector_saturated_q``    a clamp in the host vector going into the store, or a     ``vector_begin`` (a set in the same cycle
+                          back-substitution event                                   wins)
+========================  ========================================================  ========================================
+
+The store needs a flag of its own because a slot is freed at the end of its
+merge, and a new channel block can load into it before the finished-row
+header goes out, for example while an error result is held on m_axis by
+back-pressure. The store's flag follows the slot's for the whole merge or
+finishing pass, so it also takes the events of that step, and then holds
+until the store's next tone.
+
+Only two registers of the base take a new value. ``header_q[17]`` of the
+output stream's block reader, where both kinds of output header are formed,
+loads ``out_command_saturated`` when a command starts:
+
+  out_command_saturated = rows_sent_q ? results_ready_q & vector_saturated_q
+                                      : rows_ready_q & store_saturated_q
+
+A finished-row command starts only while its rows are not yet sent and a
+results command only after, and an error result starts only when neither is
+ready, so it always gets 0 and keeps flags 0x01. Bit 4 of the ring hop's
+output register ``ring_out_data`` answers 1 for a read of ID, in the ring
+domain, so no new crossing is needed.
+
+Cost
+~~~~
+
+Synthesis of the patched RTL with the block's own script keeps every
+register of the base under its name and adds the four above (19,511
+registers against 19,507). The logic that serves only the changed D inputs
+is 12 cells for the new registers, 3 cells instead of 1 in front of
+``header_q[17]`` and 8 instead of 4 in front of ``ring_out_data[4]``, about
+61 two-input gates when the library's wide AND-OR cells are counted by their
+inputs. On two-input spare cells, with the flops' inverted outputs, we
+estimate 41 to 57 gates. The spread is the decode of an ID read, which costs
+about two gates where the base's own decode can be tapped and about sixteen
+where it must be built from the ring inputs. The rest of the netlist changes
+only as any new synthesis run does (70,320 cells against 70,804), and the
+metal change follows none of that.
+
+The layout takes the logic that the revision adds as a module of its own,
+``eco/revision1_logic.sv``, written over the base's nets: the inverted
+outputs of the base registers above, the next-state nets of the two
+rewired registers, the header register's load term, the two synchronized
+resets and the ring inputs. Mapped onto the spare types alone it is 53
+cells: the 4 flags, 14 NOR2, 14 inverters, 7 NAND2, 6 AOI22, 5 AOI21 and 3
+OAI21. The decode of an ID read is built from the ring inputs (17 of the
+gates), because the base merged its own decode into the read data's logic.
+Run R33 placed them on the spares of 19 islands and changed 104 nets, all
+on M1 to M5.
+
+Latency of the events
+~~~~~~~~~~~~~~~~~~~~~
+
+A clamp pulse comes in the cycle when its data word is first offered to the
+input port. The block's header was taken at that edge or before it, so the
+port already holds the block's kind and slot. Word 0's clamp comes in the
+same cycle as ``load_begin``, which is why a set wins over the clear. The
+clamps of a block that the port drops, or that ends malformed, reach no
+header.
+
+The generation cell raises its event with the operation's coefficients,
+15 cycles after the operation, and the rotation cells and the phase
+multiplier with their results. ``u_array.saturated`` and then
+``u_sweep.evt_saturation`` add a cycle each. The last event of a merge or
+finishing pass is the phase multiplier's on the last word of row 15, and of
+a local step a rotation cell's on its last pair. Row 15 is odd and ends with
+a padded word, so its done pulse comes three cycles after its last phase
+result, and the step ends no earlier than a cycle after that.
+``step_active_q`` falls a cycle after ``step_done``, so ``step_slot_q`` and
+``step_kind_q`` still name the tone for at least three cycles after its last
+event. In simulation, with the phase multiplier saturating on the last word
+of row 15, the event came six cycles before ``step_done``. An assertion in
+``qrd_seq`` fails on any step event outside a step, and one in
+``qrd_port_in`` on a clamp outside a block.
+
+The back-substitution's last event comes with row 0's result. The eight
+result words then go back to the store before ``solve_done``, so
+``vector_saturated_q`` is settled well before the results command starts.
+
+Scope of the rule
+~~~~~~~~~~~~~~~~~
+
+The rule of the interface document needs no narrowing. Two flags for the
+slots, one for the store and one for the vector cover every case, because
+one step runs at a time and the store takes one vector at a time. One point
+is weaker than the first statement of the change: events of tones lost to a
+compute reset are not shown by STATUS either, because the reset clears
+STATUS. The host sees them only in a STATUS read made before the reset.
+
+Hazards
+~~~~~~~
+
+=====================================  ==================================================================
+case                                   what the flags do
+=====================================  ==================================================================
+two tones in flight                    One tone loads or runs its local step while the other merges. The
+                                       clamps go by ``stream_slot_q`` and the step events by
+                                       ``step_slot_q``, so neither tone sees the other's events.
+a tone dropped at the merge check      Its slot is freed with the flag set. The flag never reaches a
+                                       header, and the slot's next ``load_begin`` clears it. The events
+                                       show in STATUS bit 0 beside bit 1.
+compute reset in mid-tone              Every flag resets with the compute domain, as do the slots, the
+                                       store and STATUS.
+back-pressure on m_axis                The header's bit is fixed when its command starts. A held
+                                       finished-row block keeps the store, and the other slot's events
+                                       go to its own flag.
+an error result before a finished-row  The finished-row header waits, the slot is freed and may load a
+header                                 new tone, and ``store_saturated_q`` keeps the tone's flag.
+error result                           ``out_command_saturated`` is 0 whenever an error result can start,
+                                       so it keeps flags 0x01. A clamp in a dropped vector reaches STATUS
+                                       only.
+``vectors_per_tone`` 0                 Every vector is dropped, so no results header carries bit 17. The
+                                       finished-row header is flagged as usual.
+a clamp in word 0 of a block           It comes with ``load_begin`` or ``vector_begin``, and the set wins.
+=====================================  ==================================================================
+
+Only a case with an error result held on m_axis across the end of a merge,
+while the next tone runs its local step, tells ``store_saturated_q`` from a
+flag that follows the running step, so the testbench of the revision needs
+one. None of the base testbench's runs has it.
