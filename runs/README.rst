@@ -602,3 +602,114 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,065 cells, 5,618 banks
      - make signoff 68 min, beside R29
      - ``r29_release.rst``
+   * - R31a
+     - 1.0 GHz block with 68 spare islands and a ring island
+     - stopped in the tree stage: a spare flop had no output net for the chain stitch
+     - +91.6 (est., placement)
+     - 0
+     -
+     -
+     -
+     - 70,796 synth
+     -
+     - place 22 s
+     - ``r31_spares.rst``
+   * - R31b
+     - R31a with the stitch mended
+     - GDS, make signoff, PASS
+     - +60.5 (so)
+     - 0
+     - +5.8 (so)
+     - 3 edges with free tracks (12 at first)
+     - 0
+     - 70,796 synth, 79,135 placed (1,095 spares)
+     - 13,978 cells, 5,618 banks
+     - to GDS about 8 min, sign-off 67 min beside R32a
+     - ``r31_spares.rst``
+   * - R32a
+     - 1.2 GHz grade with 60 spare islands and a ring island
+     - GDS, make signoff GRADE=1200, PASS
+     - +62.2 (so)
+     - 0
+     - +6.1 (so)
+     - 204 edges with free tracks (344 at first)
+     - 0
+     - 72,154 synth, 81,391 placed (967 spares)
+     - 14,152 cells, 5,618 banks
+     - sign-off 65 min beside R31b
+     - ``r31_spares.rst``
+   * - R33a
+     - metal revision 1 on R31b's base, steps by hand in a scratch folder
+     - revision's DEF and GDS; sign-off in parts (bench and gatesim failed on the vectors' folder, stopped before
+       power, ir, drc, coverage and mutants)
+     - +55.1 (est.), revision's paths +242.5
+     - 0
+     - +6.1 (est.), revision's paths +50.0
+     -
+     - 0 (8 on the first route)
+     - 53 cells on spares, 104 nets changed
+     -
+     - route session 25 s, whole stage about 3 min
+     - ``r33_metal_eco.rst``
+   * - R33b
+     - make REVISION=1 from a clean clone of 0ed3129
+     - revision's GDS, same DEF digest as R33a
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - base and revision 10.6 min at 6 threads
+     - ``r33_metal_eco.rst``
+   * - R34
+     - release 1.4, 1.0 GHz base, clean checkout of 0ed3129, ``--record``
+     - GDS, make signoff, PASS
+     - +60.5 (so)
+     - 0
+     - +5.8 (so)
+     - 3 edges with free tracks (12 at first)
+     - 0
+     - 70,796 synth, 79,135 placed (1,095 spares)
+     - 13,978 cells, 5,618 banks
+     - make signoff 105 min, beside R35 and R36
+     - ``r34_record.rst``
+   * - R35
+     - release 1.4, 1.2 GHz base, clean checkout of 0ed3129, ``--record``
+     - GDS, make signoff GRADE=1200, PASS
+     - +62.2 (so)
+     - 0
+     - +6.1 (so)
+     - 204 edges with free tracks (344 at first)
+     - 0
+     - 72,154 synth, 81,391 placed (967 spares)
+     - 14,152 cells, 5,618 banks
+     - make signoff 106 min, beside R34 and R36
+     - ``r34_record.rst``
+   * - R36a
+     - release 1.4, metal revision 1, clean checkout of d457f25, ``--record``
+     - base and revision built; sign-off ended by the kernel for want of memory after ``lvs``, with three runs on
+       the machine; own checks stopped by hand
+     -
+     -
+     -
+     -
+     -
+     - 53 cells on spares
+     -
+     -
+     - ``r34_record.rst``
+   * - R36
+     - R36a's checkout again, ``--record``
+     - sign-off ended with the session after 18 checks passed and none failed (gatesim, ir, routing, drc,
+       mutants and the own checks not run)
+     -
+     -
+     -
+     -
+     -
+     - 53 cells on spares
+     -
+     -
+     - ``r34_record.rst``
