@@ -713,3 +713,27 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      -
      - ``r34_record.rst``
+   * - R37
+     - release 1.4, metal revision 1, clean checkout of d149693, ``--record``
+     - base and revision built (DEF digests of R34 and R33), make signoff REVISION=1, PASS
+     - +60.4 (so)
+     - 0
+     - +5.8 (so)
+     -
+     - 0
+     - 70,312 synth, 79,135 placed (53 spares used)
+     - 13,978 cells, 5,618 banks
+     - sign-off 98 min at -j 8, beside CI (R38); peak 21.7 GB in use on the machine
+     - ``r37_record.rst``
+   * - R38
+     - CI, ``.ci/run`` in a fresh clone of d149693, empty HOME
+     - 8 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 33 min 38 s beside R37, not on an idle machine
+     - ``r37_record.rst``

@@ -11,6 +11,13 @@ the same. The checkouts stood outside the workspace, so sign-off's ``lock``
 check had no locked copy beside them and was not applicable, and ``signoff
 lock`` in the workspace passed on the same files.
 
+Commits 0ed3129, d457f25 and 47a0b43, named here and in R33b, stood in a
+checkout whose history was not kept. Their files are in this history as
+commits a3b2fa1 to d149693. R37 (``r37_record.rst``) built the 1.0 GHz base
+and the revision again from a clean clone of d149693, and their DEFs have
+R34's and R33's digests, so the figures here are those of the committed
+files.
+
 Every layout came out as recorded. The DEFs have the digests of R31b
 (8cdccda8...), R32a (6adba5f8...) and R33 (339b35ba...), so the pictures,
 bank tables and hold tables of ``r31_spares.rst`` and ``r33_metal_eco.rst``

@@ -35,3 +35,21 @@ qrd_1200,setup_slack_ns,0.062172
 qrd_1200,synth_cells,72154
 qrd_1200,timed_endpoints,79940
 qrd_1200,wire_length_um,784403
+qrd_eco1,bench_local_cycles,14313
+qrd_eco1,bench_rotation_cells,1
+qrd_eco1,bench_solve_cycles,945
+qrd_eco1,bench_tone_interval_cycles,29093
+qrd_eco1,cell_area_um2,13977.6
+qrd_eco1,core_area_um2,39293.1
+qrd_eco1,die_area_um2,41026.4
+qrd_eco1,excepted_endpoints,168
+qrd_eco1,exceptions,12
+qrd_eco1,hold_slack_ns,0.005836
+qrd_eco1,local_cycle_budget,14313
+qrd_eco1,max_delays_ns,11
+qrd_eco1,period_ns,1
+qrd_eco1,power_mw,58.8597
+qrd_eco1,setup_slack_ns,0.060432
+qrd_eco1,synth_cells,70312
+qrd_eco1,timed_endpoints,79980
+qrd_eco1,wire_length_um,745968
