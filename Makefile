@@ -82,10 +82,12 @@ ci-flow: place check-floorplan check-floorplan-bad early
 
 # Each content stamp holds the hashes of its stage's inputs, the stamp of the stage before and the settings
 # given on the command line, and is rewritten only when these change.
+# The new stamp is written under a name of its own shell's, so that two makes that check the same stage at once
+# (a revision's sign-off beside its base's) never move or remove each other's file.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/stamps/synth: FORCE
