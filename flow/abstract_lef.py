@@ -54,6 +54,29 @@ def cut(die, holes):
     return [(left, low, right, high) for left, right, intervals in slabs for low, high in intervals]
 
 
+def power_pins_last(head):
+    """The macro's PIN blocks with the supply pins after the signal pins, each group in its own order.
+
+    The writer lists pins in the database's order of terminals. A revision's database is read back from its DEF,
+    which lists the supplies first, while the base's lists them last: this keeps both abstracts equal.
+    """
+    blocks = re.split(r"(?m)^(?=  PIN )", head)
+    start, pins = blocks[0], blocks[1:]
+    if not pins:
+        sys.exit("abstract_lef: no PIN block")
+    last = pins[-1]
+    end = re.search(r"(?m)^  END \S+\n", last)
+    if not end:
+        sys.exit("abstract_lef: the last PIN block has no END")
+    pins[-1], rest = last[:end.end()], last[end.end():]
+    for block in pins:
+        if not re.match(r"  PIN \S+\n", block) or not re.search(r"(?m)^  END \S+\n\Z", block):
+            sys.exit("abstract_lef: a PIN block is not closed before the next")
+    supply = [block for block in pins if block.split()[1] in ("VDD", "VSS")]
+    signal = [block for block in pins if block.split()[1] not in ("VDD", "VSS")]
+    return start + "".join(signal + supply) + rest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--blocked", required=True, help="abstract with every used layer blocked over the die")
@@ -99,6 +122,7 @@ def main():
 
     head, tail = text.split("\n  OBS\n", 1)
     tail = tail.split("\n  END\n", 1)[1]
+    head = power_pins_last(head + "\n")[:-1]
     Path(args.out).write_text(head + "\n" + "\n".join(lines) + "\n" + tail)
     print(f"abstract_lef: {len(signal_pins)} signal pins cut out of M1 to M7, {len(straps)} strap shapes blocked")
 
