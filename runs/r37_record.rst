@@ -58,3 +58,36 @@ CI
 R38 ran ``.ci/run`` in a fresh clone of d149693 with an empty HOME, beside
 R37's sign-off: 8 passed, 0 failed, in 33 min 38 s, so not on an idle
 machine.
+
+Own checks and hand-off views
+-----------------------------
+
+After sign-off, ``make signoff`` ran the own checks on the revision's
+database and all passed: ``check-clocks`` (SS 230.8 to 295.9 ps, skew
+65.1 ps; FF 138.8 to 181.9 ps, skew 43.1 ps; 19,513 sinks), ``check-vt``
+(SLVT 2.9% of 79,135 cells), ``scan-sim`` (16 chains of 1,227 to 1,228
+flops, every chain shifts, no scan flop off a chain), ``xsim`` (no unknown
+control output on the patched RTL, 870 ``clk`` and 84 ``ring_clk``
+samples), ``bank-table`` (every bank path at least 426 ps at SS),
+``hold-table`` (worst hold end 5.8 ps, a chain hop; 25 ECO and 205 flow
+delay cells, as in the base), ``equiv`` (the equivalence checker proves the
+revision's netlist equal to the patched RTL, exit 0) and ``check-floorplan``
+(69 spare islands, 1,095 spare cells, 136 spare flops on ``clk`` and 6 on
+the ring clock, every cell within 28.0 um of a spare flop outside the bank
+channels and 47.5 um inside). The sign-off command, the own checks and the
+hand-off views took 122 minutes in all, with CI beside them for 34.
+
+``make handoff`` wrote the revision's views to ``build/qrd_eco1/handoff``:
+abstract LEF, SS and FF Liberty views, netlists with and without supplies,
+SPEF at SS and FF, and the SDC of each mode. The leakage of the SS view is
+1.518 mW (1.517660 mW), that of the FF view 1.067 mW.
+
+The revision's abstract is not equal to the base's byte for byte: it holds
+the same lines (equal once sorted), but lists the VDD and VSS pins ahead of
+the signal pins, where the base's lists them last. The revision's database
+is read back from its DEF, whose PINS section has the supplies first, and
+the abstract writer keeps the database's order. Commit 5aacb83 makes
+``flow/abstract_lef.py`` put the supply pins after the signal pins. Run on
+R37's blocked abstract and straps, it gives a file equal byte for byte to
+the base's abstract of R39, and on R39's own files it gives R39's abstract
+unchanged.
