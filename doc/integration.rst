@@ -30,8 +30,8 @@ word registers room in placement, and keeps a larger hold margin in the
 timing ECO where an input port feeds the end. Hold is met with 431 delay
 cells (run R21).
 
-Release 1.4, which has passed its record runs (R34 to R36) but not yet its
-release runs, adds spare cells to both grades and metal revision 1 of the
+Release 1.4 (record runs R34, R35 and R37, release runs R39 to R41) adds
+spare cells to both grades and metal revision 1 of the
 1.0 GHz block (see Spare cells and metal revision 1). Its bases keep the
 outline, pins, LEF, grid, clock structure and chains' ports of release 1.3.
 Their own figures are in the README and ``runs/r31_spares.rst``, and the
@@ -161,7 +161,13 @@ islands dark red, the islands of ``clk`` yellow and the ring island magenta.
 
 Metal revision 1 is the first such fix, on the 1.0 GHz block. Its own views
 come from ``make handoff REVISION=1`` in ``build/qrd_eco1/handoff/`` under
-the same file names as the base's. What the chip sees:
+the same file names as the base's; its timing models' libraries are named
+``qrd_eco1_SS`` and ``qrd_eco1_FF`` and describe a cell named ``qrd``. Its
+LEF holds the base's lines; the abstract step lists the supply pins after
+the signal pins, so that the two files are equal byte for byte (written so
+since commit 5aacb83; release 1.4's own step put VDD and VSS first in the
+revision's file). The leakage of its SS view is 1.518 mW, the base's (run
+R37). What the chip sees:
 
 - The ID register reads 0x5152_D011, where the base reads 0x5152_D001.
   Bits 7:4 give the metal revision, so software can tell whether header bit
@@ -171,7 +177,7 @@ the same file names as the base's. What the chip sees:
   own fields of -32768 was clamped (the interface document, Saturation
   flags). Error results keep flags 0x01, and link blocks flags 0x00.
 - Ports, pins, STATUS, link blocks, every cycle count and the throughput are
-  those of the base. The LEF equals the base's.
+  those of the base. The LEF holds the base's lines (above).
 
 The revision changes wires and vias on M1 to M5 alone. Every cell, fill
 included, stands where the base put it, and M6 to M9 and the vias from V5 up

@@ -737,3 +737,52 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      - 33 min 38 s beside R37, not on an idle machine
      - ``r37_record.rst``
+   * - R39a
+     - release 1.4, the three configurations, clean checkout of 8ef8af4, ``--release``
+     - base built; the grade's build stopped on a stage stamp that a second make moved, and the base's and
+       revision's sign-off runs were stopped by hand
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - base 9 min
+     - ``r39_release.rst``
+   * - R39
+     - release 1.4, 1.0 GHz base, clean checkout of 9b4d91f, ``--release``
+     - GDS, make signoff, PASS (DEF digest of R34)
+     - +60.5 (so)
+     - 0
+     - +5.8 (so)
+     -
+     - 0
+     - 70,796 synth, 79,135 placed (1,095 spares)
+     - 13,978 cells, 5,618 banks
+     - base 8 min 51 s, make signoff 82 min beside R40
+     - ``r39_release.rst``
+   * - R40
+     - release 1.4, metal revision 1, the same checkout, ``--release``
+     - GDS, make signoff REVISION=1, PASS (DEF digest of R33 and R37)
+     - +60.4 (so)
+     - 0
+     - +5.8 (so)
+     -
+     - 0
+     - 70,312 synth, 79,135 placed (53 spares used)
+     - 13,978 cells, 5,618 banks
+     - make signoff 126 min beside R39 and R41
+     - ``r39_release.rst``
+   * - R41
+     - release 1.4, 1.2 GHz base, the same checkout, ``--release``
+     - GDS, make signoff GRADE=1200, PASS (DEF digest of R35)
+     - +62.2 (so)
+     - 0
+     - +6.1 (so)
+     -
+     - 0
+     - 72,154 synth, 81,391 placed (967 spares)
+     - 14,152 cells, 5,618 banks
+     - make signoff 91 min, beside R40 for its first 57 minutes
+     - ``r39_release.rst``
