@@ -18,6 +18,14 @@ stopped by hand, the stamp is now written under a name of its own shell's
 
 Every DEF has its record run's digest: the base 8cdccda8... (R34), the
 revision 339b35ba... (R33, R37) and the grade 6adba5f8... (R35).
+The pictures of those runs are therefore those of the release layouts:
+the routed base with its islands (``r34_route.jpg``, below), the islands
+over the placed base (``r31_islands.png``) and the revision's nets
+(``r33_close.jpg``).
+
+.. image:: r34_route.jpg
+   :width: 400
+   :alt: routed 1.0 GHz base with its spare islands, the layout of R39
 
 The verdicts
 ------------
