@@ -786,3 +786,15 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,152 cells, 5,618 banks
      - make signoff 91 min, beside R40 for its first 57 minutes
      - ``r39_release.rst``
+   * - R42
+     - CI, ``.ci/run`` in a fresh clone of 6625943, empty HOME, idle machine
+     - 8 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32 min 41 s; revision's testbench 20 min 15 s after the function group's 12 min 25 s
+     - ``r39_release.rst``

@@ -93,3 +93,15 @@ run on R40's blocked abstract and straps, gives a file equal byte for byte
 to R39's abstract, and on R39's and R41's files it gives their abstracts
 unchanged. The leakage of the SS Liberty views is 1.517637 mW for the base
 and 1.517660 mW for the revision.
+
+CI on an idle machine
+---------------------
+
+R42 ran ``.ci/run`` in a fresh clone of commit 6625943 with an empty HOME
+once R41 had ended, with nothing else on the machine: 8 passed, 0 failed,
+in 32 min 41 s. The sign-off lane set the time: the base's function group
+took 745 s and then the revision's testbench 1,215 s. The flow lane (model,
+unit benches, both flows and both equivalence checks) ended after 1,039 s.
+So CI does not fit its 20 minutes as long as the two sign-off steps run one
+after the other.
+
