@@ -101,7 +101,7 @@ R42 ran ``.ci/run`` in a fresh clone of commit 6625943 with an empty HOME
 once R41 had ended, with nothing else on the machine: 8 passed, 0 failed,
 in 32 min 41 s. The sign-off lane set the time: the base's function group
 took 745 s and then the revision's testbench 1,215 s. The flow lane (model,
-unit benches, both flows and both equivalence checks) ended after 1,039 s.
+unit benches, both flows and both equivalence checks) ended after 999 s.
 So CI does not fit its 20 minutes as long as the two sign-off steps run one
 after the other.
 
