@@ -157,6 +157,9 @@ module qrd #(
   logic [8:0]  in_index;
   logic [63:0] in_data;
   logic        in_clamped;
+  logic        in_merge;
+  logic        in_forward;
+  logic [2:0]  in_vectors;
   logic        rx_valid;
   logic        rx_ready;
   logic [1:0]  rx_type;
@@ -176,6 +179,9 @@ module qrd #(
     .s_axis_tlast (s_axis_tlast),
     .s_axis_tuser (s_axis_tuser),
     .accept_enable(cfg_enable),
+    .cfg_merge    (cfg_merge),
+    .cfg_forward  (cfg_forward),
+    .cfg_vectors  (cfg_vectors),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_type      (in_type),
@@ -184,7 +190,10 @@ module qrd #(
     .in_sequence  (in_sequence),
     .in_index     (in_index),
     .in_data      (in_data),
-    .in_clamped   (in_clamped)
+    .in_clamped   (in_clamped),
+    .in_merge     (in_merge),
+    .in_forward   (in_forward),
+    .in_vectors   (in_vectors)
   );
 
   qrd_link_rx u_link_rx (
@@ -231,6 +240,10 @@ module qrd #(
   logic        load_slot;
   logic [15:0] load_tone;
   logic [15:0] load_sequence;
+  logic        load_merge;
+  logic        load_forward;
+  logic [2:0]  load_vectors;
+  logic        merge_pending;
   logic        load_commit;
   logic        load_abort;
   logic        peer_free;
@@ -279,6 +292,9 @@ module qrd #(
     .in_sequence         (in_sequence),
     .in_index            (in_index),
     .in_data             (in_data),
+    .in_merge            (in_merge),
+    .in_forward          (in_forward),
+    .in_vectors          (in_vectors),
     .rx_valid            (rx_valid),
     .rx_ready            (rx_ready),
     .rx_type             (rx_type),
@@ -292,6 +308,10 @@ module qrd #(
     .load_slot           (load_slot),
     .load_tone           (load_tone),
     .load_sequence       (load_sequence),
+    .load_merge          (load_merge),
+    .load_forward        (load_forward),
+    .load_vectors        (load_vectors),
+    .merge_pending       (merge_pending),
     .load_commit         (load_commit),
     .load_abort          (load_abort),
     .peer_free           (peer_free),
@@ -332,14 +352,16 @@ module qrd #(
     .rst_sync_n          (rst_sync_n),
     .cfg_enable          (cfg_enable),
     .cfg_merge           (cfg_merge),
-    .cfg_forward         (cfg_forward),
-    .cfg_vectors         (cfg_vectors),
     .slot_free_valid     (slot_free_valid),
     .slot_free           (slot_free),
     .load_begin          (load_begin),
     .load_slot           (load_slot),
     .load_tone           (load_tone),
     .load_sequence       (load_sequence),
+    .load_merge          (load_merge),
+    .load_forward        (load_forward),
+    .load_vectors        (load_vectors),
+    .merge_pending       (merge_pending),
     .load_commit         (load_commit),
     .load_abort          (load_abort),
     .peer_free           (peer_free),

@@ -150,7 +150,7 @@ module qrd_link_rx (
     if (!rst_sync_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= credit_q & credit_age_q[1] & ((count_q + 3'(push)) <= 3'(DEPTH - 2));
+      ready_q <= credit_q & credit_age_q[0] & credit_age_q[1] & ((count_q + 3'(push)) <= 3'(DEPTH - 2));
     end
   end
 

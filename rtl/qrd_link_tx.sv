@@ -67,8 +67,9 @@ module qrd_link_tx (
   assign credit_rise = credit_q & ~credit_previous_q;
   assign credit_fall = ~credit_q & credit_previous_q;
 
-  // Block sequencing
-  assign start       = ~sending_q & (armed_q | credit_rise) & credit_q & tx_block_available;
+  // Block sequencing. The core frees the block that ended in the cycle of tx_done, so no block
+  // starts in that cycle.
+  assign start       = ~sending_q & ~done_q & (armed_q | credit_rise) & credit_q & tx_block_available;
   assign restart     = sending_q & credit_rise;
   assign restart_now = restart & tx_block_available;
   assign last_sent   = port_valid_q & dn_ready & port_word_q[64];

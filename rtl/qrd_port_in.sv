@@ -14,6 +14,9 @@ module qrd_port_in (
   input  logic [15:0] in_sequence,
   input  logic [8:0]  in_index,
   input  logic [63:0] in_data,
+  input  logic        in_merge,
+  input  logic        in_forward,
+  input  logic [2:0]  in_vectors,
 
   // upstream link events
   input  logic        rx_valid,
@@ -31,6 +34,10 @@ module qrd_port_in (
   output logic        load_slot,
   output logic [15:0] load_tone,
   output logic [15:0] load_sequence,
+  output logic        load_merge,
+  output logic        load_forward,
+  output logic [2:0]  load_vectors,
+  output logic        merge_pending,
   output logic        load_commit,
   output logic        load_abort,
   input  logic        peer_free,
@@ -80,6 +87,9 @@ module qrd_port_in (
   logic        stream_slot_q;
   logic [15:0] stream_tone_q;
   logic [15:0] stream_sequence_q;
+  logic        stream_merge_q;
+  logic        stream_forward_q;
+  logic [2:0]  stream_vectors_q;
   logic        stream_pending_q;
   logic [1:0]  stream_pair_q;
   logic        stream_bank_q;
@@ -113,6 +123,10 @@ module qrd_port_in (
 
   assign stream_data = in_type == EVENT_DATA;
 
+  // A channel block taken with the merge on, from its header event until its slot has it
+  assign merge_pending = (in_valid && in_type == EVENT_HEADER && !in_kind && in_merge)
+                         || (load_begin && stream_merge_q);
+
   // The sequencer sees a block's begin or end two cycles after we take it, so the next header
   // waits that long and is judged against the updated slot and vector counts.
   assign in_ready = in_type == EVENT_HEADER ? stream_header_ok && stream_slot_free && stream_settle_q == '0
@@ -125,6 +139,9 @@ module qrd_port_in (
       stream_slot_q        <= 1'b0;
       stream_tone_q        <= '0;
       stream_sequence_q    <= '0;
+      stream_merge_q       <= 1'b0;
+      stream_forward_q     <= 1'b0;
+      stream_vectors_q     <= '0;
       stream_pending_q     <= 1'b0;
       stream_settle_q      <= '0;
       load_begin           <= 1'b0;
@@ -158,6 +175,9 @@ module qrd_port_in (
           EVENT_HEADER: begin
             stream_tone_q     <= in_tone;
             stream_sequence_q <= in_sequence;
+            stream_merge_q    <= in_merge;
+            stream_forward_q  <= in_forward;
+            stream_vectors_q  <= in_vectors;
             if (!in_kind) begin
               stream_state_q <= TAKE_ROWS;
               stream_slot_q  <= slot_free;
@@ -214,6 +234,9 @@ module qrd_port_in (
   assign load_slot            = stream_slot_q;
   assign load_tone            = stream_tone_q;
   assign load_sequence        = stream_sequence_q;
+  assign load_merge           = stream_merge_q;
+  assign load_forward         = stream_forward_q;
+  assign load_vectors         = stream_vectors_q;
   assign stream_write_valid   = stream_pending_q;
   assign stream_write_pair    = stream_pair_q;
   assign stream_write_bank    = stream_bank_q;

@@ -1,5 +1,5 @@
 // Tone sequencer. Two local slots (A in L0/L1, B in L2/L3) each hold one tone from its load to
-// the end of its finish, with the merge and forwarding enables latched when the load starts.
+// the end of its finish, with the merge and forwarding enables latched when its header was taken.
 // We hand the array one step at a time: the local step of a loaded slot, then, once the
 // finished-row store is free and (with the merge on) a peer block of the same tone sits in
 // P, the merge or the finishing pass. The store then holds that tone until its rows, its
@@ -11,8 +11,6 @@ module qrd_seq (
   // configuration
   input  logic        cfg_enable,
   input  logic        cfg_merge,
-  input  logic        cfg_forward,
-  input  logic [2:0]  cfg_vectors,
 
   // channel rows into a local slot
   output logic        slot_free_valid,
@@ -21,6 +19,10 @@ module qrd_seq (
   input  logic        load_slot,
   input  logic [15:0] load_tone,
   input  logic [15:0] load_sequence,
+  input  logic        load_merge,
+  input  logic        load_forward,
+  input  logic [2:0]  load_vectors,
+  input  logic        merge_pending,
   input  logic        load_commit,
   input  logic        load_abort,
 
@@ -158,9 +160,28 @@ module qrd_seq (
   logic        drop_peer;
   logic        store_release;
 
-  assign slot_free_valid = cfg_enable && (slot_state_q[0] == SLOT_FREE || slot_state_q[1] == SLOT_FREE);
+  assign slot_free_valid = slot_state_q[0] == SLOT_FREE || slot_state_q[1] == SLOT_FREE;
   assign slot_free = slot_state_q[0] == SLOT_FREE ? 1'b0 : 1'b1;
-  assign peer_free = peer_state_q == PEER_FREE && cfg_enable && cfg_merge;
+
+  // With the merge switched off, a tone taken with it on still gets its peer block.
+  logic peer_wait [2];
+  logic peer_wanted_q;
+
+  for (genvar s = 0; s < 2; s++) begin : g_peer_wait
+    assign peer_wait[s] = slot_merge_q[s]
+                          && (slot_state_q[s] == SLOT_LOADING || slot_state_q[s] == SLOT_LOADED
+                              || slot_state_q[s] == SLOT_LOCAL || slot_state_q[s] == SLOT_WAITING);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      peer_wanted_q <= 1'b0;
+    end else begin
+      peer_wanted_q <= merge_pending || peer_wait[0] || peer_wait[1];
+    end
+  end
+
+  assign peer_free = peer_state_q == PEER_FREE && cfg_enable && (cfg_merge || peer_wanted_q);
 
   // The credit stays up through the block it asked for, so a sender that restarts finds it high.
   assign peer_credit = peer_free || peer_state_q == PEER_RECEIVING;
@@ -274,9 +295,9 @@ module qrd_seq (
               slot_state_q[s]    <= SLOT_LOADING;
               slot_tone_q[s]     <= load_tone;
               slot_sequence_q[s] <= load_sequence;
-              slot_merge_q[s]    <= cfg_merge;
-              slot_forward_q[s]  <= cfg_forward;
-              slot_vectors_q[s]  <= cfg_vectors;
+              slot_merge_q[s]    <= load_merge;
+              slot_forward_q[s]  <= load_forward;
+              slot_vectors_q[s]  <= load_vectors;
             end
           end
           SLOT_LOADING: begin
@@ -380,24 +401,55 @@ module qrd_seq (
     end
   end
 
-  // Forwarded block: the residual in P, or the local rows of a tone with the merge off
+  // Forwarded blocks: the residual in P, or the local rows of a tone with the merge off. Up to
+  // three wait, in the order their tones finished. The link starts and restarts the oldest, and
+  // its end frees that one.
+  logic [1:0] forward_order_q [3];
+  logic [1:0] forward_count_q;
+  logic       forward_push;
+  logic [1:0] forward_push_pair;
+  logic [1:0] forward_push_index;
+
+  assign forward_push       = step_done && step_kind_q != STEP_LOCAL && slot_forward_q[step_slot_q];
+  assign forward_push_pair  = step_kind_q == STEP_MERGE ? PAIR_P : {1'b0, step_slot_q};
+  assign forward_push_index = forward_count_q - (forward_done ? 2'd1 : 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      forward_count_q    <= '0;
+      forward_order_q[0] <= PAIR_P;
+      forward_order_q[1] <= PAIR_P;
+      forward_order_q[2] <= PAIR_P;
+    end else begin
+      if (forward_done) begin
+        forward_order_q[0] <= forward_order_q[1];
+        forward_order_q[1] <= forward_order_q[2];
+      end
+      if (forward_push) begin
+        forward_order_q[forward_push_index] <= forward_push_pair;
+      end
+      forward_count_q <= forward_count_q + (forward_push ? 2'd1 : 2'd0) - (forward_done ? 2'd1 : 2'd0);
+    end
+  end
+
+  assign forward_valid = forward_count_q != '0;
+  assign forward_pair  = forward_order_q[0];
+
   always_comb begin
-    forward_valid    = 1'b0;
-    forward_pair     = PAIR_P;
     forward_tone     = peer_tone_q;
     forward_sequence = peer_sequence_q;
-    if (peer_state_q == PEER_FORWARDING) begin
-      forward_valid = 1'b1;
-    end else if (slot_state_q[0] == SLOT_FORWARDING) begin
-      forward_valid    = 1'b1;
-      forward_pair     = PAIR_LA;
-      forward_tone     = slot_tone_q[0];
-      forward_sequence = slot_sequence_q[0];
-    end else if (slot_state_q[1] == SLOT_FORWARDING) begin
-      forward_valid    = 1'b1;
-      forward_pair     = PAIR_LB;
-      forward_tone     = slot_tone_q[1];
-      forward_sequence = slot_sequence_q[1];
+    if (forward_pair != PAIR_P) begin
+      forward_tone     = slot_tone_q[forward_pair[0]];
+      forward_sequence = slot_sequence_q[forward_pair[0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n) begin
+      assert (!(forward_done && forward_count_q == '0))
+        else $error("qrd_seq: a forwarded block ended with none waiting");
+      assert (!(forward_push && !forward_done && forward_count_q == 2'd3))
+        else $error("qrd_seq: a fourth forwarded block");
     end
   end
 

@@ -4,6 +4,7 @@
 // The parser checks each header, counts the payload words and passes the core one event a
 // cycle: a header, each data word with its index, and an end that says whether tlast came
 // exactly on the last word. A malformed block is swallowed up to its tlast and ends bad.
+// The merge and forwarding enables and the vector count are latched with each header.
 // An entry field of -32768 in a payload word is passed on as -32767, with a pulse on in_clamped,
 // so that the header marker can never appear in a forwarded row.
 module qrd_stream_in (
@@ -18,6 +19,9 @@ module qrd_stream_in (
   input  logic        s_axis_tuser,
 
   input  logic        accept_enable,
+  input  logic        cfg_merge,
+  input  logic        cfg_forward,
+  input  logic [2:0]  cfg_vectors,
 
   output logic        in_valid,
   input  logic        in_ready,
@@ -27,7 +31,10 @@ module qrd_stream_in (
   output logic [15:0] in_sequence,
   output logic [8:0]  in_index,
   output logic [63:0] in_data,
-  output logic        in_clamped
+  output logic        in_clamped,
+  output logic        in_merge,
+  output logic        in_forward,
+  output logic [2:0]  in_vectors
 );
 
   localparam int          DEPTH       = 4;
@@ -133,11 +140,21 @@ module qrd_stream_in (
   // Ready. The bound leaves out this cycle's pop so the core's ready never reaches the pin
   // register. After this edge at most count_q + push words are buffered and one more can sit
   // in the pin register, and the buffer must still take a word that arrives next cycle.
+  // The enable acts at block boundaries only. A word's tlast is seen in the pin register a
+  // cycle after the word was taken, so while the enable is 0 we take a word only after a cycle
+  // with ready low, when we know that the block is still open.
+  logic block_open_q;
+  logic block_open;
+
+  assign block_open = push ? ~pin_word_q[64] : block_open_q;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      ready_q <= 1'b0;
+      block_open_q <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
-      ready_q <= accept_enable & ((count_q + 3'(push)) <= 3'(DEPTH - 2));
+      block_open_q <= block_open;
+      ready_q      <= (accept_enable | (block_open & ~ready_q)) & ((count_q + 3'(push)) <= 3'(DEPTH - 2));
     end
   end
 
@@ -183,6 +200,12 @@ module qrd_stream_in (
   logic [8:0]   index_q;
   logic [8:0]   index_next;
   logic [8:0]   index_last;
+  logic         merge_q;
+  logic         merge_next;
+  logic         forward_q;
+  logic         forward_next;
+  logic [2:0]   vectors_q;
+  logic [2:0]   vectors_next;
   logic         event_free;
   logic         emit;
   logic [1:0]   emit_type;
@@ -203,6 +226,9 @@ module qrd_stream_in (
     tone_next     = tone_q;
     sequence_next = sequence_q;
     index_next    = index_q;
+    merge_next    = merge_q;
+    forward_next  = forward_q;
+    vectors_next  = vectors_q;
     pop           = 1'b0;
     emit          = 1'b0;
     emit_type     = TYPE_DATA;
@@ -222,6 +248,9 @@ module qrd_stream_in (
               tone_next     = head_data[15:0];
               sequence_next = head_data[47:32];
               index_next    = '0;
+              merge_next    = cfg_merge;
+              forward_next  = cfg_forward;
+              vectors_next  = cfg_vectors;
               state_next    = PARSE_DATA;
             end else begin
               state_next = PARSE_DISCARD;
@@ -277,6 +306,9 @@ module qrd_stream_in (
       tone_q        <= '0;
       sequence_q    <= '0;
       index_q       <= '0;
+      merge_q       <= 1'b0;
+      forward_q     <= 1'b0;
+      vectors_q     <= '0;
       event_valid_q <= 1'b0;
       clamped_q     <= 1'b0;
       event_type_q  <= TYPE_HEADER;
@@ -287,7 +319,11 @@ module qrd_stream_in (
       tone_q     <= tone_next;
       sequence_q <= sequence_next;
       index_q    <= index_next;
-      clamped_q  <= event_free & emit & (emit_type == TYPE_DATA) & (|head_field_low);
+      merge_q    <= merge_next;
+      forward_q  <= forward_next;
+      vectors_q  <= vectors_next;
+      // every payload word, the one that ends a block early included
+      clamped_q  <= event_free & emit & (state_q == PARSE_DATA) & (|head_field_low);
       if (event_free) begin
         event_valid_q <= emit;
         event_type_q  <= emit_type;
@@ -322,5 +358,8 @@ module qrd_stream_in (
   assign in_index    = event_index_q;
   assign in_data     = event_data_q;
   assign in_clamped  = clamped_q;
+  assign in_merge    = merge_q;
+  assign in_forward  = forward_q;
+  assign in_vectors  = vectors_q;
 
 endmodule
