@@ -1,8 +1,8 @@
 RTL of metal revision 1: header bit 17 marks a saturated tone or vector, and ID bits 7:4 give the metal revision.
 diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
---- a/rtl/qrd.sv	2026-12-21 05:56:55.993664316 +0000
-+++ b/rtl/qrd.sv	2026-12-21 06:09:56.154705564 +0000
-@@ -249,17 +249,22 @@
+--- a/rtl/qrd.sv	2026-12-22 02:48:07.269129374 +0000
++++ b/rtl/qrd.sv	2026-12-22 02:48:07.274213727 +0000
+@@ -262,17 +262,22 @@
    logic        vector_abort;
    logic        vector_dropped;
    logic [15:0] vector_dropped_tone;
@@ -25,15 +25,15 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
    logic        out_command_ready;
    logic        out_command_done;
    logic        forward_valid;
-@@ -279,6 +284,7 @@
+@@ -292,6 +297,7 @@
      .in_sequence         (in_sequence),
      .in_index            (in_index),
      .in_data             (in_data),
 +    .in_clamped          (in_clamped),
-     .rx_valid            (rx_valid),
-     .rx_ready            (rx_ready),
-     .rx_type             (rx_type),
-@@ -310,6 +316,8 @@
+     .in_merge            (in_merge),
+     .in_forward          (in_forward),
+     .in_vectors          (in_vectors),
+@@ -330,6 +336,8 @@
      .vector_abort        (vector_abort),
      .vector_dropped      (vector_dropped),
      .vector_dropped_tone (vector_dropped_tone),
@@ -42,15 +42,15 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .evt_stream_malformed(evt_stream_malformed),
      .evt_link_malformed  (evt_link_malformed),
      .stream_write_valid  (write_valid[2]),
-@@ -342,6 +350,7 @@
-     .load_sequence       (load_sequence),
+@@ -364,6 +372,7 @@
+     .merge_pending       (merge_pending),
      .load_commit         (load_commit),
      .load_abort          (load_abort),
 +    .load_clamped        (load_clamped),
      .peer_free           (peer_free),
      .peer_credit         (peer_credit),
      .peer_begin          (peer_begin),
-@@ -358,18 +367,22 @@
+@@ -380,18 +389,22 @@
      .vector_begin        (vector_begin),
      .vector_dropped      (vector_dropped),
      .vector_dropped_tone (vector_dropped_tone),
@@ -73,7 +73,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .out_command_ready   (out_command_ready),
      .out_command_done    (out_command_done),
      .forward_valid       (forward_valid),
-@@ -451,8 +464,6 @@
+@@ -473,8 +486,6 @@
    logic [63:0] finished_data;
    logic        finished_row_done;
    logic        array_saturated;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
  
    qrd_gen u_gen (
      .clk                (clk),
-@@ -685,16 +696,19 @@
+@@ -707,16 +718,19 @@
    logic        out_user_q;
    logic        output_busy;
    logic [63:0] output_header;
@@ -106,17 +106,17 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
        output_count  = 10'd8;
      end
 diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
---- a/rtl/qrd_port_in.sv	2026-12-21 05:56:55.994569931 +0000
-+++ b/rtl/qrd_port_in.sv	2026-12-21 05:59:49.414501686 +0000
+--- a/rtl/qrd_port_in.sv	2026-12-22 02:48:07.269720181 +0000
++++ b/rtl/qrd_port_in.sv	2026-12-22 02:48:07.272791420 +0000
 @@ -14,6 +14,7 @@
    input  logic [15:0] in_sequence,
    input  logic [8:0]  in_index,
    input  logic [63:0] in_data,
 +  input  logic        in_clamped,
- 
-   // upstream link events
-   input  logic        rx_valid,
-@@ -49,6 +50,8 @@
+   input  logic        in_merge,
+   input  logic        in_forward,
+   input  logic [2:0]  in_vectors,
+@@ -56,6 +57,8 @@
    output logic        vector_abort,
    output logic        vector_dropped,
    output logic [15:0] vector_dropped_tone,
@@ -125,11 +125,11 @@ diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
    output logic        evt_stream_malformed,
    output logic        evt_link_malformed,
  
-@@ -211,6 +214,18 @@
+@@ -231,6 +234,18 @@
      end
    end
  
-+  // A clamp pulse comes with the data event it belongs to, so the block state says whose it is.
++  // A clamp pulse comes with the event of its payload word, so the block state says whose it is.
 +  // A clamp in a block being dropped reaches STATUS only.
 +  assign load_clamped   = in_clamped && stream_state_q == TAKE_ROWS;
 +  assign vector_clamped = in_clamped && stream_state_q == TAKE_VECTOR;
@@ -145,8 +145,8 @@ diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
    assign load_tone            = stream_tone_q;
    assign load_sequence        = stream_sequence_q;
 diff -ruN a/rtl/qrd_ring_hop.sv b/rtl/qrd_ring_hop.sv
---- a/rtl/qrd_ring_hop.sv	2026-12-21 05:56:55.994793149 +0000
-+++ b/rtl/qrd_ring_hop.sv	2026-12-21 05:59:49.414181526 +0000
+--- a/rtl/qrd_ring_hop.sv	2026-12-22 02:48:07.269859002 +0000
++++ b/rtl/qrd_ring_hop.sv	2026-12-22 02:48:07.273466496 +0000
 @@ -28,8 +28,10 @@
    input  logic [15:0] readback_local_cycles
  );
@@ -161,17 +161,17 @@ diff -ruN a/rtl/qrd_ring_hop.sv b/rtl/qrd_ring_hop.sv
    localparam logic [7:0] ADDRESS_ID           = 8'h00;
    localparam logic [7:0] ADDRESS_CONFIG       = 8'h01;
 diff -ruN a/rtl/qrd_seq.sv b/rtl/qrd_seq.sv
---- a/rtl/qrd_seq.sv	2026-12-21 05:56:55.995106896 +0000
-+++ b/rtl/qrd_seq.sv	2026-12-21 05:59:55.351498143 +0000
-@@ -23,6 +23,7 @@
-   input  logic [15:0] load_sequence,
+--- a/rtl/qrd_seq.sv	2026-12-22 02:48:07.270103951 +0000
++++ b/rtl/qrd_seq.sv	2026-12-22 02:48:07.273597482 +0000
+@@ -25,6 +25,7 @@
+   input  logic        merge_pending,
    input  logic        load_commit,
    input  logic        load_abort,
 +  input  logic        load_clamped,
  
    // peer blocks into P
    output logic        peer_free,
-@@ -43,6 +44,7 @@
+@@ -45,6 +46,7 @@
    input  logic        vector_begin,
    input  logic        vector_dropped,
    input  logic [15:0] vector_dropped_tone,
@@ -179,7 +179,7 @@ diff -ruN a/rtl/qrd_seq.sv b/rtl/qrd_seq.sv
    output logic        error_room,
  
    // array steps
-@@ -51,16 +53,19 @@
+@@ -53,16 +55,19 @@
    output logic        step_slot,
    input  logic        step_busy,
    input  logic        step_done,
@@ -199,7 +199,7 @@ diff -ruN a/rtl/qrd_seq.sv b/rtl/qrd_seq.sv
    input  logic        out_command_ready,
    input  logic        out_command_done,
  
-@@ -555,6 +560,62 @@
+@@ -607,6 +612,62 @@
      end
    end
  
