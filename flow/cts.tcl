@@ -259,18 +259,21 @@ proc chain_head {port} {
 }
 # Placement's setup repair may have put buffers or inverter pairs between a scan_out buffer and its port, or
 # replaced the scan_out buffer by its own. The tail is then the last buffer or inverter back from the port, with
-# an even number of inverters up to it.
+# an even number of inverters up to it. An inverter pair can also stand on both sides of the scan_out buffer, so
+# an odd count there goes on back, through buffers and inverters that drive nothing else.
 proc chain_tail {port} {
     set inst [net_driver [$port getNet]]
     set inversions 0
     for {set depth 0} {$depth < 8 && $inst ne ""} {incr depth} {
         if {![regexp {^(INV|BUF)} [[$inst getMaster] getName] -> kind]} break
         if {$kind eq "INV"} { incr inversions }
-        set feed [net_driver [[$inst findITerm A] getNet]]
-        set last [expr {[string match scan_out_buffer* [$inst getName]] || $feed eq ""
-            || ![regexp {^(INV|BUF)} [[$feed getMaster] getName]]}]
-        if {$last && $inversions % 2 == 0} { return $inst }
-        if {$last} break
+        set input_net [[$inst findITerm A] getNet]
+        set feed [net_driver $input_net]
+        set loads [llength [lmap iterm [$input_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+        set end [expr {$feed eq "" || $loads != 1 || ![regexp {^(INV|BUF)} [[$feed getMaster] getName]]}]
+        set named [string match scan_out_buffer* [$inst getName]]
+        if {($named || $end) && $inversions % 2 == 0} { return $inst }
+        if {$end} break
         set inst $feed
     }
     fail_stage "[$port getName] is not driven by its scan_out buffer"
