@@ -44,8 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Bank registers
 # Each bank's read registers keep to a strip along its pin edge, and the crossbar registers that drive it to a
-# region some 30 to 80 um from its pins, toward the array. Both regions are inclusive, so other cells may
-# share them.
+# band 40 to 45 um from the bank, toward the array, counted from its pin edge on the west and east and from its
+# inner end on the north and south. Both regions are inclusive, so other cells may share them.
 proc bank_region {name box patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]

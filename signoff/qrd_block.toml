@@ -30,7 +30,7 @@ reason = "scan flops are swapped in after the floorplan, stitched by location af
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a chain passes from the compute clock's flops to the ring domain's"
+reason = "lockup latches that the scan insertion puts at each change of clock domain along a chain, so two stand on the chain that holds the ring domain's run, where it passes from the compute clock's flops to the ring domain's and where it passes back"
 
 # Resets
 [[crossing]]
