@@ -6,10 +6,9 @@ by working concrete cases through it, and a second reading of the plan and
 the requirements after the first full pass gave DR-28 to DR-32. Every
 finding below was accepted and the specification carries its fix. The last
 column names the test or run that covers the finding and what it showed.
-Every bench test named here passes on the RTL as delivered, in run R15, the
-``make signoff`` from a clean checkout that signed the released design off.
-Where a layout run is named, R15 is the released layout, and earlier runs
-are kept where they decided the fix.
+Every bench test named in the table passes in the sign-off runs of the
+current release. A run named in the table is the one that decided the fix
+or showed its effect, and R15 is the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +60,8 @@ are kept where they decided the fix.
      - high
      - The pivot keeps its phase through a column and each finished row gets
        its phase factor once, on the way to the store. Two pivot buffers hide
-       pivot changes. The goal is a product of at most 14,800 cycle-cells.
+       pivot changes. The goal is a product of at most 14,800 cycle-cells for
+       dense channel rows (the specification, Throughput).
      - bench ``test=workload``: 14,313 cycles at one cell (goal 14,800).
        ``tests/bench`` at two and three cells: 7,249 and 4,929 cycles
        (14,498 and 14,787 cycle-cells), run R2
@@ -124,9 +124,9 @@ are kept where they decided the fix.
        read data is registered beside the pins.
      - run R10: after the tree 20 inputs of P0 miss by up to 5.4 ps at FF,
        none after repair, with 101 hold cells over the eight banks. R15 hold
-       table (``runs/r15_hold_paths.rst``): every bank input keeps 11.5 to
-       29.7 ps at FF, but the wire gives only 3 to 8 ps of the 50 and 720
-       delay cells stand in front of bank pins
+       table: every bank input keeps 11.5 to 29.7 ps at FF, but the wire
+       gives only 3 to 8 ps of the 50 and 720 delay cells stand in front of
+       bank pins
    * - DR-13
      - A full flat run was planned at well under an hour, against about 100
        minutes seen for a similar block.
@@ -226,7 +226,7 @@ are kept where they decided the fix.
      - low
      - None needed: the read data is registered beside the pins and that stage
        keeps about 500 ps.
-     - run R15 bank path table (``runs/r15_bank_paths.rst``): read stage
+     - run R15 bank path table: read stage
        slack 640 to 665 ps at SS, estimates on the typical-only view
    * - DR-26
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000.
@@ -293,15 +293,18 @@ are kept where they decided the fix.
        tone 0 again, fails with the order taken from tone numbers);
        ``model/check_model.py`` pairing self-check
    * - DR-32
-     - A change of vectors_per_tone that took effect at a tone boundary applied
-       to tones already inside the engine, so the store could wait for a vector
-       that would never come.
+     - A change of CONFIG applied to a tone already inside the engine. With
+       both slots busy, a channel block whose header was taken waits for a
+       slot. A change of vectors_per_tone during that wait made the store wait
+       for a vector that the host, counting from the header, never sends, and
+       a change of the merge or forwarding bit made the tone wait for a peer
+       block that never comes or send a residual downstream.
      - high
-     - Already handled. vectors_per_tone is latched with the merge and
-       forwarding enables when a tone's channel header is taken, and travels
-       with the tone into the store.
-     - bench ``test=store`` (count changed with three tones inside; fails on
-       an RTL variant that reads the live value)
+     - merge_enable, forward_enable and vectors_per_tone are latched when the
+       tone's channel header is taken, and carried with the block to its slot
+       and with the tone into the store.
+     - bench ``test=config_wait`` (CONFIG written while a channel block waits
+       for a slot) and ``test=store`` (count changed with three tones inside)
 
 Release 1.4: spare cells and metal revision 1
 ---------------------------------------------

@@ -14,33 +14,16 @@ can rely on. The port protocols and the register map are in the
 Denbigh-QRD interface, and the arithmetic, floorplan and schedule in the
 Denbigh-QRD specification.
 
-This is release 1.3. It keeps release 1.2's layout of the 1.0 GHz block
-unchanged and adds a 1.2 GHz speed grade of the same RTL with the same
-abstract (see The 1.2 GHz grade below). Release 1.2 laid out the frozen RTL
-of release 1.0 again on the same outline, and no port or function has
-changed. Release 1.1 stitched the
-scan chains along the clock tree and gave each bank a clock branch of its
-own, so that hold was met with 461 delay cells (run R18) where release 1.0
-needed 10,540 (run R15). Release 1.2 chooses the threshold voltage of each
-cell by its slack, so that most cells are now RVT (78.7% on run R21, with
-2.9% SLVT against 12.4% on run R18), and builds the clock tree of LVT
-buffers in place of SLVT. It also stitches the chains along the tree one
-clock gate at a time instead of one leaf at a time, gives the row buffer's
-word registers room in placement, and keeps a larger hold margin in the
-timing ECO where an input port feeds the end. Hold is met with 431 delay
-cells (run R21).
+The same RTL is also delivered as a 1.2 GHz grade with the same abstract
+(see The 1.2 GHz grade), and the 1.0 GHz block as metal revision 1 (see
+Spare cells and metal revision 1). Both grades carry spare cells. The README
+names the release and its runs.
 
-Release 1.4 (record runs R34, R35 and R37, release runs R39 to R41) adds
-spare cells to both grades and metal revision 1 of the
-1.0 GHz block (see Spare cells and metal revision 1). Its bases keep the
-outline, pins, LEF, grid, clock structure and chains' ports of release 1.3.
-Their own figures are in the README and ``runs/r31_spares.rst``, and the
-figures elsewhere in these notes stay those of release 1.3's layouts.
-
-Figures measured on the 1.0 GHz block's layout come from run R21, the
-``make signoff`` run from a clean checkout that signed release 1.2 off and
-recorded its figures. The release run R22 built release 1.2 again to the
-same DEF digest as R21, and so did release 1.3's record run R26. Figures given for release 1.1 are those of run R18, and for
+Figures measured on the 1.0 GHz block's layout come from run R21, its layout
+before the spare cells, and the grade's from run R28. The layouts with spare
+cells keep the outline, pins, LEF, grid, clock structure and chains' ports
+of those two, and their own figures are in the README and in the record of
+runs R31 and R32. Figures given for release 1.1 are those of run R18, and for
 release 1.0 those of run R15. Sizes that come straight from the flow's
 settings, such as layers, strap widths and budgets, are not run figures.
 
@@ -140,8 +123,8 @@ and supply stripes on M4) before its DRC and LVS.
 Spare cells and metal revision 1
 --------------------------------
 
-From release 1.4 both grades carry spare cells, so that a fix after tape-out
-can be made in metal. They stand in 68 islands of 16 cells over the
+Both grades carry spare cells, so that a fix after tape-out can be made in
+metal. They stand in 68 islands of 16 cells over the
 standard-cell area of the 1.0 GHz block (60 in the grade's), each with 2
 NAND2, 2 NOR2, 2 inverters, a buffer, AOI21, OAI21, AOI22, XOR2, a delay
 cell, 2 scan flops and its own tie cells, and 6 flops on the ring domain's
@@ -163,11 +146,9 @@ Metal revision 1 is the first such fix, on the 1.0 GHz block. Its own views
 come from ``make handoff REVISION=1`` in ``build/qrd_eco1/handoff/`` under
 the same file names as the base's; its timing models' libraries are named
 ``qrd_eco1_SS`` and ``qrd_eco1_FF`` and describe a cell named ``qrd``. Its
-LEF holds the base's lines; the abstract step lists the supply pins after
-the signal pins, so that the two files are equal byte for byte (written so
-since commit 5aacb83; release 1.4's own step put VDD and VSS first in the
-revision's file). The leakage of its SS view is 1.518 mW, the base's (run
-R37). What the chip sees:
+LEF holds the base's lines with the supply pins after the signal pins, so
+the two files are equal byte for byte. The leakage of its SS view is
+1.518 mW, the base's (run R37). What the chip sees:
 
 - The ID register reads 0x5152_D011, where the base reads 0x5152_D001.
   Bits 7:4 give the metal revision, so software can tell whether header bit
@@ -485,20 +466,20 @@ off by its ready or credit, never half taken.
        the ring domain and is kept, and the ring goes on answering.
      - The host sends the interrupted s_axis block again from its header. A
        block on m_axis is cut without its tlast. ``up_credit`` falls, and
-       rises again once the engine is enabled, so the upstream sender
-       restarts its block. A downstream block in progress is cut and its tone
-       is lost. The engine takes no transfer until the enable has crossed
-       from the ring domain again, within 8 ``ring_clk`` cycles after
-       ``rst_n`` rises.
+       rises again once the engine is enabled with merge_enable at 1, so
+       the upstream sender restarts its block. A downstream block in
+       progress is cut and its tone is lost. The engine takes no transfer
+       until the enable has crossed from the ring domain again, within 8
+       ``ring_clk`` cycles after ``rst_n`` rises.
    * - ``ring_rst_n`` alone
      - Clears CONFIG and the ring side's copies of the clk registers. The
        clk domain and the tones in it are kept.
      - Packets that arrive during the reset are lost, and the hop takes
        packets again from the fifth ``ring_clk`` edge after the release (the
        sixth near an edge). When the cleared CONFIG reaches the clk domain
-       its enable falls, and the engine finishes the blocks that have started
-       and the tones it holds, then takes no new block. A STATUS clear that
-       was crossing may or may not be performed.
+       its enable falls, with the outcome given for the enable in the
+       interface document (Register ring). A STATUS clear that was crossing
+       may or may not be performed.
    * - both
      - The engine starts from its reset state.
      - CONFIG must be written before the engine takes any block.
@@ -523,10 +504,12 @@ The budgets are the external input and output delays of func mode, set in
 the block's registers. The SDC takes as its reference the register clock pin
 nearest that mean at every corner. A budget therefore starts at the clock edge
 as the port registers see it, within the tree's skew. Every data and valid
-input goes straight to a register beside its pin, every such output comes from
-one, and a ready input only steers the load enables of a two-entry skid buffer
-beside its pins. A stream input therefore leaves the block 1,000 - 400 - 30 =
-570 ps for its wire and pin register at SS, after the setup uncertainty.
+input of a stream or link goes straight to a register beside its pin, and
+every such output comes from one. A ready input only steers the load enables
+of a two-entry skid buffer beside its pins. The ring's inputs pass through
+the hop's decode into its output registers. A stream input therefore leaves
+the block 1,000 - 400 - 30 = 570 ps for its wire and pin register at SS,
+after the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -831,17 +814,22 @@ Credits
 -------
 
 The credit wire of a link is a level. The receiver holds ``up_credit`` high
-while its block buffer is free, the engine is enabled with the merge on, and
-it is out of reset. The sender starts exactly one block, header first, for
+while it is out of reset, the engine is enabled, its block buffer is free,
+and either merge_enable is 1 or a tone taken with the merge on still waits
+for its peer block. The sender starts exactly one block, header first, for
 each rise of ``dn_credit`` while it has a block to send, and keeps a rise
 that comes while it has none. A credit that is already high when the sender
-leaves reset, or when its enable first reaches it, counts as a rise. Either
-side can therefore be reset alone without losing or doubling a block. A
-receiver that leaves reset, or sees a header in mid-block, discards the
-partial block, and a sender that sees the credit fall and rise in mid-block
-starts again from the header. A block that the receiver discards at a word
-with last is followed by a four-cycle low pulse of the credit, so the sender
-goes on with its next block.
+leaves reset, or when its enable first reaches it, counts as a rise. Blocks
+leave in the order of their tones, and a sender that sees the credit fall
+and rise in mid-block starts that block again from the header. A receiver
+that sees a header in mid-block discards the partial block. A compute reset
+of the receiving engine therefore loses and doubles no block in transit,
+though a peer block that it had taken is lost with its tones. A compute
+reset of the sending engine loses the tones it holds, the block going out
+among them, and the receiving engine's tone that waited for that block is
+dropped at the merge check. A block that the receiver discards at a word
+with last is followed by a four-cycle low pulse of the credit, so the
+sender goes on with its next block.
 
 Host ordering
 -------------
@@ -850,10 +838,10 @@ The host sends tone n's host vectors after the header of tone n's
 finished-row block has left on m_axis, and before the channel rows of tone
 n + 3. A host vector outside that window, or for a tone that the
 finished-row store does not hold, is consumed, answered by an error result
-and flagged, never held. The number of host vectors the store waits for
-before it releases a tone is the ``vectors_per_tone`` field of CONFIG, zero
-included. The host must drain m_axis whatever it is doing on s_axis, because
-a back-pressured m_axis holds the finished-row store and, after two tones,
+and flagged. The number of host vectors the store waits for before it
+releases a tone is the ``vectors_per_tone`` field of CONFIG, zero included.
+The host must drain m_axis whatever it is doing on s_axis, because a
+back-pressured m_axis holds the finished-row store and, after two tones,
 s_axis as well.
 
 Inputs must be scaled so that no column's norm over the merged rows (16

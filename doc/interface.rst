@@ -8,18 +8,19 @@ are synchronous to ``clk`` and the ring to ``ring_clk``. Every block on a
 stream or link starts with a header word that gives its kind, its sequence
 number and its tone number, so a receiver never has to count blocks to know
 what it holds. The
-arithmetic behind the data is in ``specification.rst``, and
-``tests/cases/README.rst`` describes the test vectors made from the reference
-model.
+arithmetic behind the data is in the specification (Arithmetic), and the
+notes on the test vectors in ``tests/cases/`` (Test vectors) describe the
+vectors made from the reference model.
 
 Ports
 -----
 
 Budgets are the external input and output delays of func mode, counted from
-the clock edge at the port registers. Every data and valid input of a stream,
-link or ring goes straight to a register beside its pin, and every such
-output comes from one. A ready input only steers the load enables of a
-two-entry skid buffer beside its pins.
+the clock edge at the port registers. Every data and valid input of a stream
+or link goes straight to a register beside its pin, and every such output
+comes from one. A ready input only steers the load enables of a two-entry
+skid buffer beside its pins. The ring's inputs pass through the hop's decode
+into its output registers.
 
 ================  ===  =====  ===========  =====  ========  ===================================================
 port              dir  width  clock        edge   budget    function
@@ -59,9 +60,9 @@ scan_out          out  16     clk (shift)  north            scan chain outputs
 ================  ===  =====  ===========  =====  ========  ===================================================
 
 Each port is driven in the sign-off setup by a BUFx4_ASAP7_75t_L and loaded
-with 4 fF. The scan ports are timed in the shift constraints only. The top
-module has one parameter, ``ROTATION_CELLS`` (1 to 3, 1 as delivered), which
-changes throughput and nothing at the ports. The low digit of the ID register
+with 4 fF. The scan ports are timed in both modes. The top module has one
+parameter, ``ROTATION_CELLS`` (1 to 3, 1 as delivered), which changes
+throughput and nothing at the ports. The low digit of the ID register
 gives its value, and the next digit the metal revision (0 in the base layout,
 1 after the metal-only change described under Saturation flags).
 
@@ -249,16 +250,23 @@ header. ``s_axis_tuser`` is read with the header word only and must agree
 with its kind (0 for 0x01, 1 for 0x02). The engine can take one word every
 cycle, and ``s_axis_tready`` comes from a register.
 
-``s_axis_tready`` is low while the compute domain is in reset and until the
-enable bit of CONFIG has reached it, and otherwise falls only when the
+``s_axis_tready`` is low while the compute domain is in reset and, between
+blocks, while the compute domain sees the enable bit of CONFIG at 0, as it
+does until the enable has first reached it. Otherwise it falls only when the
 engine cannot take the next word:
 
 - a channel block waits, from its header on, until a local slot is free
 - a host vector for the tone in the finished-row store waits until the store
   can take it, because the store holds one vector at a time
+- a host vector that is to be dropped waits while two error results wait for
+  m_axis
 
-A host vector that cannot be solved is consumed and answered, never held
-(see the host's ordering rule below).
+With the enable at 0, the rest of a block that has already started is taken
+at one word every other cycle, because the receiver sees a word's tlast only
+in the cycle after it took the word.
+
+A host vector that cannot be solved is consumed and answered with an error
+result (see the host's ordering rule below).
 
 Entries of channel rows and host vectors must lie between -32767 and 32767.
 The receiver replaces a field of -32768 in a payload word by -32767 and
@@ -290,13 +298,15 @@ Peer links
 A link moves one word in each cycle where valid and ready are both high at
 the rising edge of ``clk``. A block is a header of kind 0x05 and 512 payload
 words, with last on the 512th payload word. The data layout is that of
-channel rows. While ``dn_ready`` is high from a block's header on, its 512
-payload words leave in 512 consecutive cycles, so ``dn_valid`` can be low
-only in the few cycles between the header and payload word 0.
+channel rows. Entries of a peer block must lie between -32767 and 32767, as
+every engine's do. While ``dn_ready`` is high from a block's header on, its
+512 payload words leave in 512 consecutive cycles, so ``dn_valid`` can be
+low only in the few cycles between the header and payload word 0.
 
-The credit is a level. The receiver drives ``up_credit`` high while its block
-buffer is free, the engine is enabled with the merge on, and it is out of
-reset. The buffer stays free while a block is arriving, until a good block's
+The credit is a level. The receiver drives ``up_credit`` high while it is out
+of reset, the engine is enabled, its block buffer is free, and either
+merge_enable is 1 or a tone taken with the merge on still waits for its peer
+block. The buffer stays free while a block is arriving, until a good block's
 last word has been taken, and becomes free again once the engine has used
 the block (merged it and sent the residual, or dropped it). The sender starts
 exactly one block, from its header, for each rise of ``dn_credit`` while it
@@ -317,14 +327,23 @@ falls for four cycles, and the sender's next block follows the rise. A block
 cut short by a header in mid-block gets no such pulse, because the header
 starts the block that the credit was given for.
 
-Each side can be reset alone without losing or doubling a block:
+Blocks leave ``dn_*`` in the order their tones were taken on s_axis. When
+the credit falls and rises while a block is going out, the sender starts
+that same block again from its header, and no later block goes before it.
+A receiver that sees a header in mid-block ends the partial block as
+malformed, discards it, and takes the header as the start of a new block.
 
-- a receiver that leaves reset has no partial block, and raises its credit
-  when its buffer is free
-- a sender that leaves reset, or sees the credit fall and rise while a block
-  is going out, starts that block again from its header
-- a receiver that sees a header in mid-block ends the partial block as
-  malformed, discards it, and takes the header as the start of a new block
+A compute reset of the receiving engine therefore loses and doubles no block
+in transit. Its credit is low in reset, it leaves reset with no partial
+block, and the sender restarts the block that was going out once the credit
+rises again. A peer block that the engine had already taken is lost with
+its tones, as stated under Resets.
+
+A compute reset of the sending engine discards the tones it holds, the block
+going out among them. The receiver keeps its credit high, discards the
+partial block when the sender's next header arrives and takes that header as
+a new block. The local tone that waited for the lost block is then dropped
+at the merge check, as under Malformed blocks.
 
 Words that arrive outside a block (no header before them) are dropped
 without an event. A block that has started on a link is always finished by
@@ -363,8 +382,9 @@ before the target, and recognises its answer by the response bit.
 
 The data of a response is the register's value for a read, and the request's
 data for a write. A request to an address that is not in the map is answered
-with status 3 and data 0. A write to a read-only register is answered with
-status 3, the request's data, and no effect.
+with status 3 and no effect, with data 0 for a read and the request's data
+for a write. A write to a read-only register is answered with status 3, the
+request's data, and no effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -381,8 +401,9 @@ address  name          domain  access                    content
                                                          (0 to 7). Other bits read 0. Reset value 0.
 0x02     STATUS        clk     read, write 1 to clear    [5:0] sticky events (below), [8] busy,
                                                          [9] compute domain in reset, other bits 0
-0x03     TONES_DONE    clk     read                      [15:0] tones finished since the compute reset
-0x04     LAST_TONE     clk     read                      [15:0] tone number of the last finished tone
+0x03     TONES_DONE    clk     read                      [15:0] tones released from the finished-row store
+                                                         since the compute reset
+0x04     LAST_TONE     clk     read                      [15:0] tone number of the last tone released
 0x05     LOCAL_CYCLES  clk     read                      [15:0] cycles of the last local step, from its
                                                          first bank read to its last bank write
 =======  ============  ======  ========================  ==============================================
@@ -401,10 +422,17 @@ bit   STATUS event (sticky)       set by
                                   zero diagonal
 ====  ==========================  ===============================================================
 
-Bit 8 is high while a tone is anywhere in the engine, and bit 9 is the ring
-side's view of the compute reset. A write to STATUS clears every sticky bit
-whose data bit is 1. An event in the same cycle as the clear of its bit
-wins, so the bit stays set.
+The events of a block on s_axis or ``up_*`` are set when its words pass from
+the receiver into the engine, so those of a block that waits for a slot or
+for the store are set after the wait, and bits 2 and 3 can be set at the word
+that ends a discard.
+
+Bit 8 is high while a tone or a peer block is anywhere in the engine (a local
+slot, the P banks or the finished-row store). It falls when the store
+releases its last tone, while up to two words of that tone's last block can
+still wait on m_axis. Bit 9 is the ring side's view of the compute reset. A
+write to STATUS clears every sticky bit whose data bit is 1. An event in the
+same cycle as the clear of its bit wins, so the bit stays set.
 
 The ring domain holds CONFIG and copies of the clk registers. A four-phase
 handshake over two-flop synchronizers runs continuously. Each round carries
@@ -438,11 +466,15 @@ that takes one edge more in silicon. A synchronizer can only be later, never
 earlier, so edges 1 to 4 are busy in every case.
 
 The compute domain latches merge_enable, forward_enable and vectors_per_tone
-for each tone when it takes the tone's channel header. The enable bit acts
-at block boundaries. While it is 0, the engine takes no new block on s_axis
-or on the upstream link, keeps ``up_credit`` low once no block is arriving,
-and goes on finishing and sending the tones it holds. Blocks that have
-already started are never cut.
+for each tone when it takes the tone's channel header, also for a block that
+then waits for a slot. The enable bit acts at block boundaries. While it is
+0, the engine takes no new block on s_axis or on the upstream link, host
+vectors and peer blocks included, keeps ``up_credit`` low once no block is
+arriving, and goes on finishing and sending the tones it holds, except that a
+tone waiting for its peer block or for its vectors stays until the enable
+returns. A block whose header has been taken is taken to its last word, and a
+channel block that waits for a slot loads when a slot frees, even with the
+enable at 0.
 
 Ordering and conflicts
 ----------------------
@@ -487,6 +519,9 @@ resource, or says that the order is free.
        tone n + 3. Vectors sent in that window are never dropped. If the
        channel rows of tone n + 3 come first, they wait for a slot that only
        tone n's release can free, so s_axis stalls for good until a reset.
+       Tones leave m_axis in the order their channel blocks were taken, so a
+       later tone's finished-row header shows that an earlier tone without
+       one was dropped.
    * - finished rows against results on m_axis
      - A tone's finished-row block always comes before its results, and its
        results come in the order of their vectors. The next tone's
@@ -509,10 +544,15 @@ resource, or says that the order is free.
        numbers alone never order two blocks, because they start again with
        every channel update.
    * - a peer block with the merge off
-     - ``up_credit`` stays low while merge_enable is 0, so no block arrives.
-       A block that was already arriving when the merge was switched off is
-       completed and stays in the P banks until a tone with the merge on
-       meets it at the tone check.
+     - While merge_enable is 0, ``up_credit`` is given only while a tone
+       taken with the merge on still waits for its peer block, so that tone
+       receives its block and finishes. Otherwise no block arrives. A block
+       whose header the engine had taken when the credit fell is completed
+       and stays in the P banks until a tone with the merge on meets it at
+       the tone check. One whose header had not yet passed the link receiver
+       is withdrawn. The sender starts it again from its header at the next
+       rise of the credit, and the part that had arrived is discarded as a
+       malformed block (STATUS bit 3).
    * - CONFIG written while the engine is busy
      - Performed at once in the ring domain and answered ok. merge_enable,
        forward_enable and vectors_per_tone apply from the next channel header
@@ -563,8 +603,10 @@ store are freed, and STATUS, TONES_DONE, LAST_TONE and LOCAL_CYCLES return to
 - m_axis: a block in progress is cut without its tlast, and nothing of it is
   sent again. The next block starts with a header, which the host recognises
   by its marker.
-- upstream link: ``up_credit`` falls. A partial block is discarded, and the
-  credit rises again once the engine is enabled, so the sender restarts it.
+- upstream link: ``up_credit`` falls and a partial block is discarded. No
+  tone is left waiting for its peer block, so the credit rises again once
+  the engine is enabled with merge_enable at 1, and the sender restarts the
+  block.
 - downstream link: a block in progress is cut and its tone is gone. The
   receiver discards the partial block when the next header arrives and sets
   its own malformed link bit.
@@ -580,10 +622,9 @@ Packets that arrive during it are lost, neither answered nor forwarded, and
 edge of ``ring_clk`` after ``ring_rst_n`` rises (the sixth when the release
 falls close to an edge), so a packet sent before that may be lost. The
 compute domain keeps its last CONFIG until the first round after the ring
-reset brings the cleared value. Its enable then falls, so the engine finishes
-the blocks that have started and the tones it holds, then takes no new
-block. A STATUS clear that was crossing when the ring reset asserted may or
-may not be performed.
+reset brings the cleared value. Its enable then falls, with the outcome
+given for the enable under Register ring. A STATUS clear that was crossing
+when the ring reset asserted may or may not be performed.
 
 With both resets asserted together the engine starts from its reset state.
 In every case the first access after a reset can come in the first cycle

@@ -172,6 +172,8 @@ About 35 cycles of the overhead come before the first round: pivot 0's first
 word, its START, the FINISH that makes column 0 active, and the first
 coefficients. The rest comes after the last round. There, pivot 13 (by the
 swap), row 15 and pivot 14 all go back through one bank write a cycle, which
-takes longer at three cells because the last row sweep is shortest. The
-first tone after a reset is four cycles shorter at three cells and two at
-one and two, because its step starts in a better bank phase.
+takes longer at three cells because the last row sweep is shortest. A
+skipped rotation can lengthen these last rounds at three cells, by six cycles
+when row 15 needs no rotation in column 14. The first tone after a reset is
+four cycles shorter at three cells and two at one and two, because its step
+starts in a better bank phase.

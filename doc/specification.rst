@@ -11,8 +11,8 @@ back-substitution unit solves the finished rows against vectors from the
 host. The block is one flat hard macro, ``qrd``, in ASAP7 at 1.0 GHz, with
 about 70,000 cells and eight 256x64 single-port SRAMs.
 
-What is seen at the ports and registers is specified in ``interface.rst``.
-The static bank schedule is in ``schedule.rst``.
+What is seen at the ports and registers is specified in the interface
+document, and the static schedule of bank accesses in the bank schedule.
 
 Design overview
 ---------------
@@ -135,9 +135,11 @@ merge_enable   forward_enable   finished rows                                blo
 
 The block sent with the merge off holds the local rows as they stand in the
 slot, with each row's phase still in it and exact zeros below the diagonal.
-The finished rows of the same tone are those rows with the phase removed. An
-engine with the merge on waits for the peer block of its tone before the
-merge, and one with the merge off never reads its upstream link.
+The finished rows of the same tone are those rows with the phase removed. A
+tone taken with the merge on waits for its peer block before the merge, and
+one taken with the merge off never waits for a peer block. With merge_enable
+at 0 the engine still takes a peer block while a tone taken with the merge
+on waits for it (the interface document, Peer links).
 
 The merge pivots only on columns 0 to 15. A residual is zero there, so an
 engine that receives a residual skips every rotation of its merge and keeps
@@ -402,8 +404,9 @@ in the model. The script fits each segment's line for the least maximum error
 against the exact function over both ends of every fraction step, then keeps
 the base at or below 32767, so the first segment's base stands for
 2.0 - 2^-14. Over 100,000 random 32-bit inputs and the edge values, R is
-within 1.46 LSB of 2^14 / sqrt(a), and the fit allows 1.59 LSB at most. That
-is a relative error below 1 x 10^-4, a fifth of an LSB of c.
+within 1.46 LSB of 2^14 / sqrt(u / 2^32) and 1.59 LSB of 2^14 / sqrt(a),
+which is the most that the fit allows. That is a relative error below
+1 x 10^-4, a fifth of an LSB of c.
 
 Memories
 --------
@@ -452,7 +455,8 @@ three-in-four rate of three cells and the rows with an odd number of words.
 ``qrd_sram`` asserts that no bank is ever asked to read and write in one
 cycle. Port traffic only uses a pair that the array is not using in that
 step, so the ports see the array only as back-pressure. The cycle-by-cycle
-schedule, the FIFO depths and their derivation are in ``schedule.rst``.
+schedule, the FIFO depths and their derivation are in the bank schedule,
+the depths under Queue sizes.
 
 Throughput
 ----------
@@ -471,12 +475,19 @@ factor costs none, because the phase multiplier applies it on the way to the
 store.
 
 The requirement of about 7,200 cycles at two cells, scaling inversely with
-the count, is taken as a product of cycles and cells of at most 14,800. That
-is the floor of 14,352 cycle-cells at two cells with 448 to spare, or 14 cycles
-a column for pipeline fill and the pivot handover. The testbench's sustained
-workload measures it from the local step's first bank read to its last bank
-write, prints ``FIGURE local_cycles N`` and ``FIGURE rotation_cells N``, and
-the engine also reports the figure in the LOCAL_CYCLES register.
+the count, is taken as a product of cycles and cells of at most 14,800 for
+dense channel rows. That is the floor of 14,352 cycle-cells at two cells
+with 448 to spare, or 14 cycles a column for pipeline fill and the pivot
+handover. The testbench's sustained workload measures it from the local
+step's first bank read to its last bank write, prints
+``FIGURE local_cycles N`` and ``FIGURE rotation_cells N``, and the engine
+also reports the figure in the LOCAL_CYCLES register.
+
+At three cells a skipped rotation can lengthen the last rounds of the step.
+The worst case shown has column 14 of the local rows zero, so that row 15
+needs no rotation there. It takes 4,935 cycles at three cells (14,805
+cycle-cells) against 4,929 for dense rows, and 14,271 at one cell against
+14,313. The requirement is met either way.
 
 A merge against another engine's upper-trapezoidal rows takes
 sum over j of (j + 1)(64 - j) = 7,344 pairs, so a tone occupies the array for
@@ -526,7 +537,7 @@ on the edge after that. While a domain is in reset,
 none of its ports accepts or offers a transfer. The configuration registers
 live in the ring domain, so a compute reset alone keeps them, and the
 register ring keeps answering through a compute reset. What each reset alone
-does in the middle of traffic is stated in ``interface.rst``.
+does in the middle of traffic is stated in the interface document (Resets).
 
 The two modes are func (``scan_mode`` = 0, ``scan_en`` = 0) and shift
 (``scan_mode`` = 1, ``scan_en`` = 1). Full scan uses 16 chains balanced to
@@ -537,8 +548,10 @@ is used throughout through ``qrd_clock_gate``, whose test enable is
 ``scan_en``. Every gate's enable
 includes its domain's synchronized reset, so a synchronous reset reaches the
 flops behind it. ``scan_mode`` is static: it changes only with both clocks
-stopped, and both resets are applied after leaving shift. Chains that cross
-from the ring domain's subtree into clk's get hold repair or a lockup latch.
+stopped, and both resets are applied after leaving shift. The scan
+insertion puts a lockup latch at each change of clock domain along a chain,
+so the chain that holds the ring domain's run has two, one into the run and
+one out of it.
 Clock, reset and test inputs take no pin register, and ``scan_en`` gets a
 buffer tree.
 
@@ -580,11 +593,12 @@ The worst hold end at FF is a scan chain hop in the array's job control
 with 5.4 ps, in both modes.
 
 The stream ports have 400 ps of external delay and the links 350 ps, which
-leaves 600 ps or more inside the block. Every stream, link and ring data or
-valid input drives a register at its pin, and every such output comes from
-one, so each port path is one wire and a flop. A ready input drives the load
+leaves 600 ps or more inside the block. Every stream and link data or valid
+input drives a register at its pin, and every such output comes from one, so
+each such port path is one wire and a flop. A ready input drives the load
 enables of a two-entry skid buffer beside its pins. The ring has 5 ns of its
-10 ns period on each side. Any multicycle or false path inside one clock
+10 ns period on each side, and its inputs pass through the hop's decode into
+the hop's output registers. Any multicycle or false path inside one clock
 needs a proof or a testbench assertion, and the crossing between the two
 clocks is a four-phase handshake over ``qrd_sync`` synchronizers.
 
@@ -942,9 +956,9 @@ much earlier each bank is clocked than in R15. They keep at least
 621 ps (R15: 559 ps), because the delay cells that padded them in R15,
 78 to 122 ps of cells at FF on the worst path of each bank, are gone, which
 gave back more than the clock took. On run R18 every bank path kept
-512 ps or more (``runs/r18_bank_paths.rst``), where 400 ps were allowed for
+512 ps or more (the bank path table of run R18), where 400 ps were allowed for
 this change. On run R21, with the threshold step, every bank path keeps
-409 ps or more (``runs/r21_bank_paths.rst``).
+409 ps or more (the bank path table of run R21).
 
 Scan chains. The chains are stitched by location after the first
 placement, before the tree exists, so most hops joined flops behind
@@ -980,7 +994,7 @@ bit-exact arithmetic as functions, and ``model/qrd_model.py`` runs a whole
 tone: local step, merge, finished rows, reciprocals, blocks and
 back-substitution. ``model/make_cases.py`` writes the test vectors in
 ``tests/cases``, which the testbench compares against word for word, and
-``tests/cases/README.rst`` gives their format.
+the notes there (Test vectors) give their format.
 
 Bit-exact agreement is the real check, and a floating-point check guards the
 model itself. ``model/check_model.py`` runs every case through the model,
