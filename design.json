@@ -77,16 +77,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=links",
-      "+test=link_reset",
-      "+test=resets",
+      "+test=links+merge_hold",
+      "+test=link_reset+forward_order",
+      "+test=resets+enable_drain",
       "+test=ring",
-      "+test=store",
+      "+test=store+config_wait",
       "+test=arith",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=malformed",
-      "+test=credit",
+      "+test=malformed+clamp_tlast",
+      "+test=credit+credit_rise",
       "+test=sequence"
     ],
     "timescale": "1ns/1ps"

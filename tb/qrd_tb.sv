@@ -182,15 +182,20 @@ module qrd_tb;
 
     int    errors = 0;
     string first_error = "";
+    string first_error_test = "";
+    string test_list = "workload";
     string test_name = "workload";
     int    seed = 1;
     int    watchdog_cycles = 400000;
+    longint test_start = 0;
     bit    finishing = 0;
 
     function automatic void fail(input string text);
         errors++;
-        if (errors == 1)
+        if (errors == 1) begin
             first_error = text;
+            first_error_test = test_name;
+        end
         if (errors <= 40)
             $display("ERROR cycle %0d [%s]: %s", cycle, test_name, text);
     endfunction
@@ -203,11 +208,11 @@ module qrd_tb;
             fail($sformatf("dn link protocol: %s", u_downstream.first_error));
         if (ring_latency_faults > 0)
             fail($sformatf("%0d ring packets left the engine's hop at the wrong time", ring_latency_faults));
-        $display("bench %s: %0d cycles, %0d errors", test_name, cycle, errors);
+        $display("bench %s: %0d cycles, %0d errors", test_list, cycle, errors);
         if (errors == 0)
             $display("BENCH PASS");
         else
-            $display("BENCH FAIL %s: %s", test_name, first_error);
+            $display("BENCH FAIL %s: %s", first_error_test, first_error);
         $finish;
     endtask
 
@@ -223,7 +228,7 @@ module qrd_tb;
     initial begin
         forever begin
             @(posedge clk);
-            if (cycle > watchdog_cycles && !finishing) begin
+            if (cycle - test_start > watchdog_cycles && !finishing) begin
                 fail($sformatf("watchdog: no end after %0d cycles", watchdog_cycles));
                 report_state();
                 finish_bench();
@@ -580,6 +585,32 @@ module qrd_tb;
         end
     end
 
+    // Each dn_* header must be that of the next expected block, so a block
+    // sent out of order or twice is reported at its header.
+    logic [15:0] dn_tone = '0;
+    int          dn_words = 0;
+    int          dn_headers [int];
+
+    function automatic int dn_header_count(input logic [15:0] tone);
+        return dn_headers.exists(int'(tone)) ? dn_headers[int'(tone)] : 0;
+    endfunction
+
+    always @(posedge clk)
+        if (!compute_reset_window && dn_valid === 1'b1 && dn_ready === 1'b1) begin
+            if (is_header(dn_data)) begin
+                if (expected_forward.size() == 0)
+                    fail($sformatf("dn header %h while no block is expected", dn_data));
+                else if (dn_data !== block_word(expected_forward[0], 0))
+                    fail($sformatf("dn header %h where %s (%h) is next", dn_data, block_name(expected_forward[0]),
+                                   block_word(expected_forward[0], 0)));
+                dn_tone = dn_data[15:0];
+                dn_words = 0;
+                dn_headers[int'(dn_data[15:0])] = dn_header_count(dn_data[15:0]) + 1;
+            end else begin
+                dn_words++;
+            end
+        end
+
     // port rules in reset and on the upstream link
 
     int  credit_high_cycles = 0;
@@ -914,6 +945,56 @@ module qrd_tb;
         ring_idle(6);
     endtask
 
+    // A run can hold several tests. Each after the first starts again from
+    // both resets, with the bench models idle and its own watchdog.
+    task automatic restart_bench();
+        @(posedge clk);
+        #(clock_period * 0.3);
+        rst_n = 1'b0;
+        u_host_in.flush();
+        u_upstream.clear();
+        u_upstream.in_reset = 1;
+        u_downstream.in_reset = 1;
+        forget_expectations();
+        finished_headers.delete();
+        finished_header_cycle.delete();
+        finished_target.delete();
+        dn_headers.delete();
+        output_blocks = 0;
+        results_blocks = 0;
+        u_upstream.blocks_sent = 0;
+        u_upstream.blocks_started = 0;
+        u_upstream.restarts = 0;
+        u_upstream.rises = 0;
+        u_downstream.headers_seen = 0;
+        @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1'b0;
+        hops_reset_n = 1'b0;
+        repeat (3) @(posedge ring_clk);
+        #(ring_period * 0.3);
+        hops_reset_n = 1'b1;
+        ring_rst_n = 1'b1;
+        repeat (20) @(posedge clk);
+        #(clock_period * 0.4);
+        rst_n = 1'b1;
+
+        u_host_in.gap_percent = 0;
+        u_host_out.stall = 0;
+        u_host_out.ready_percent = 100;
+        u_upstream.in_reset = 0;
+        u_upstream.hold = 0;
+        u_upstream.gap_percent = 0;
+        u_downstream.in_reset = 0;
+        u_downstream.stall = 0;
+        u_downstream.ready_percent = 100;
+        u_downstream.hold_cycles = 20;
+        expected_status = '0;
+        config_value = '0;
+        ring_idle(6);
+        test_start = cycle;
+    endtask
+
     // waiting on the engine
 
     function automatic bit outputs_done();
@@ -1009,7 +1090,15 @@ module qrd_tb;
     initial begin
         automatic logic [31:0] id_value;
 
-        void'($value$plusargs("test=%s", test_name));
+        automatic string names [$];
+        automatic int first = 0;
+
+        void'($value$plusargs("test=%s", test_list));
+        for (int i = 0; i <= test_list.len(); i++)
+            if (i == test_list.len() || test_list[i] == "+") begin
+                names.push_back(test_list.substr(first, i - 1));
+                first = i + 1;
+            end
         void'($value$plusargs("seed=%d", seed));
         u_host_in.random_state = seed_state(seed, 1);
         u_host_out.random_state = seed_state(seed, 2);
@@ -1033,23 +1122,35 @@ module qrd_tb;
         // A tone with a full merge takes about 15,000 cycles at two cells and scales inversely.
         tone_cycle_bound = 20000 * 2 / cells;
 
-        case (test_name)
-            "workload":     test_workload();
-            "links":        test_links();
-            "link_reset":   test_link_reset();
-            "resets":       test_resets();
-            "ring":         test_ring();
-            "store": begin
-                test_vectors();
-                test_store();
-            end
-            "arith":        test_arith();
-            "backpressure": test_backpressure();
-            "malformed":    test_malformed();
-            "credit":       test_credit();
-            "sequence":     test_sequence();
-            default:        fail($sformatf("no test named %s", test_name));
-        endcase
+        foreach (names[i]) begin
+            test_name = names[i];
+            if (i > 0)
+                restart_bench();
+            case (test_name)
+                "workload":      test_workload();
+                "links":         test_links();
+                "link_reset":    test_link_reset();
+                "resets":        test_resets();
+                "ring":          test_ring();
+                "store": begin
+                    test_vectors();
+                    test_store();
+                end
+                "arith":         test_arith();
+                "backpressure":  test_backpressure();
+                "malformed":     test_malformed();
+                "credit":        test_credit();
+                "sequence":      test_sequence();
+                "forward_order": test_forward_order();
+                "merge_hold":    test_merge_hold();
+                "enable_drain":  test_enable_drain();
+                "config_wait":   test_config_wait();
+                "credit_rise":   test_credit_rise();
+                "clamp_tlast":   test_clamp_tlast();
+                default:         fail($sformatf("no test named %s", test_name));
+            endcase
+            $display("test %s ended at cycle %0d, %0d errors so far", test_name, cycle, errors);
+        end
 
         finish_bench();
     end

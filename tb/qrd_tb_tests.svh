@@ -1293,3 +1293,294 @@
         finish_tone(6, 63, 2);
         check_status(expected_status, "after the change of vectors_per_tone");
     endtask
+
+    // order of the downstream blocks across restarts
+
+    // The downstream peer stays in reset, with its credit low, until the
+    // finished rows of a newer tone have left, so its block is ready too.
+    task automatic downstream_reset_until(input logic [15:0] tone);
+        u_downstream.in_reset = 1;
+        wait_tone(tone, 3 * tone_cycle_bound);
+        `WAIT_CYCLES(!output_in_block, tone_cycle_bound, $sformatf("the end of the finished rows of tone %0d", tone))
+        repeat (100) @(posedge clk);
+        u_downstream.in_reset = 0;
+    endtask
+
+    // A channel block whose header has been taken and that waits for a slot
+    task automatic wait_held_header(input int header_word, input logic [15:0] tone);
+        `WAIT_CYCLES(u_host_in.accepted > header_word, 3 * tone_cycle_bound,
+                     $sformatf("the channel header of tone %0d", tone))
+        repeat (200) @(posedge clk);
+        if (s_axis_tready === 1'b1 || u_host_in.accepted > header_word + BLOCK_WORDS)
+            fail($sformatf("bench timing: the channel block of tone %0d did not wait for a slot", tone));
+    endtask
+
+    task automatic test_forward_order();
+        automatic int base;
+
+        watchdog_cycles = 12 * tone_cycle_bound;
+        configure(1, 0, 1, 0);
+
+        // The downstream peer is reset as tone 2's header is taken and leaves
+        // reset once tone 3 has finished, then again from payload word 200 of
+        // tone 3 until tone 4 has finished. Each restart sends the same block.
+        for (int n = 1; n <= 4; n++) begin
+            expect_tone(n % 2 == 1 ? 7 : 6, 16'(n), 0, 1, 0);
+            send_channel(n % 2 == 1 ? 7 : 6, 16'(n));
+        end
+        `WAIT_CYCLES(dn_header_count(2) > 0, 3 * tone_cycle_bound, "the forwarded header of tone 2")
+        downstream_reset_until(3);
+        `WAIT_CYCLES(dn_tone == 3 && dn_words >= 200, 3 * tone_cycle_bound,
+                     "payload word 200 of the forwarded block of tone 3")
+        downstream_reset_until(4);
+        wait_outputs(3 * tone_cycle_bound, "the outputs of tones 1 to 4");
+
+        // With the credit low from the start, tones 5 and 6 finish and tone 7
+        // waits for a slot. dn_ready then falls at payload word 300 of tone 6
+        // and stays low until tone 7 has finished in the slot of tone 5.
+        u_downstream.in_reset = 1;
+        base = u_host_in.accepted;
+        for (int n = 5; n <= 7; n++) begin
+            expect_tone(n % 2 == 1 ? 7 : 6, 16'(n), 0, 1, 0);
+            send_channel(n % 2 == 1 ? 7 : 6, 16'(n));
+        end
+        wait_tone(6, 3 * tone_cycle_bound);
+        wait_held_header(base + 2 * (BLOCK_WORDS + 1), 7);
+        u_downstream.in_reset = 0;
+        `WAIT_CYCLES(dn_tone == 6 && dn_words >= 300, 3 * tone_cycle_bound,
+                     "payload word 300 of the forwarded block of tone 6")
+        u_downstream.stall = 1;
+        wait_tone(7, 3 * tone_cycle_bound);
+        repeat (100) @(posedge clk);
+        u_downstream.stall = 0;
+        wait_outputs(3 * tone_cycle_bound, "the outputs of tones 5 to 7");
+
+        // Tone 8 with the merge off and tone 9 with the merge on both finish
+        // while the credit is low. Tone 8's rows go before tone 9's residual.
+        u_downstream.in_reset = 1;
+        expect_tone(7, 8, 0, 1, 0);
+        send_channel(7, 8);
+        `WAIT_CYCLES(u_host_in.pending() == 0, tone_cycle_bound, "the channel block of tone 8")
+        configure(1, 1, 1, 0);
+        expect_tone(6, 9, 1, 1, 0);
+        send_peer(6, 9);
+        send_channel(6, 9);
+        downstream_reset_until(9);
+        wait_outputs(2 * tone_cycle_bound, "the outputs of tones 8 and 9");
+        check_status(expected_status, "after the downstream restarts");
+    endtask
+
+    // merge switched off while a tone taken with it waits for its peer block
+
+    task automatic test_merge_hold();
+        automatic int sent;
+
+        watchdog_cycles = 6 * tone_cycle_bound;
+        configure(1, 1, 0, 0);
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+
+        expect_tone(7, 1, 1, 0, 0);
+        send_channel(7, 1);
+        `WAIT_CYCLES(u_host_in.pending() == 0, tone_cycle_bound, "the channel block of tone 1")
+        repeat (100) @(posedge clk);
+        configure(1, 0, 0, 0);
+
+        // Tone 1 keeps its merge and gets its peer block, and tone 2 follows without one.
+        sent = u_upstream.blocks_sent;
+        send_peer(7, 1);
+        expect_tone(6, 2, 0, 0, 0);
+        send_channel(6, 2);
+        `WAIT_CYCLES(u_upstream.blocks_sent > sent, tone_cycle_bound,
+                     "the peer block of tone 1, taken with the merge on, after CONFIG switched the merge off")
+
+        // The credit falls after the block's last word and, with no tone left
+        // that waits for a peer block, stays low.
+        repeat (16) @(posedge clk);
+        credit_seen = 0;
+        wait_outputs(2 * tone_cycle_bound, "the outputs of tones 1 and 2");
+        repeat (100) @(posedge clk);
+        if (credit_seen)
+            fail("up_credit rose with the merge off and no tone waiting for a peer block");
+        check_status(expected_status, "after the merge was switched off under tone 1");
+    endtask
+
+    // enable written 0 in mid-block
+
+    task automatic test_enable_drain();
+        automatic int positions [4] = '{31, 123, 323, 493};
+        automatic int base;
+
+        watchdog_cycles = 8 * tone_cycle_bound;
+
+        // The enable falls after payload word p of a channel block. The rest of
+        // the block is taken to its tlast, and the next block waits.
+        foreach (positions[i]) begin
+            automatic logic [15:0] tone = 16'(1 + i);
+            automatic int p = positions[i];
+
+            configure(1, 0, 0, 1);
+            if (i == 3)
+                expect_tone(7, tone, 0, 0, 1);
+            base = u_host_in.accepted;
+            push_channel_words(7, tone, 0, p + 2, -1, -1);
+            `WAIT_CYCLES(u_host_in.accepted == base + p + 2, tone_cycle_bound,
+                         $sformatf("payload word %0d of tone %0d", p, tone))
+            configure(0, 0, 0, 1);
+            push_channel_words(7, tone, p + 2, BLOCK_WORDS - p - 1, BLOCK_WORDS, -1);
+            `WAIT_CYCLES(u_host_in.accepted == base + BLOCK_WORDS + 1, 2000,
+                         $sformatf("the rest of tone %0d's channel block after the enable fell at payload word %0d",
+                                   tone, p))
+            if (i < 3) begin
+                send_channel(6, 16'(tone + 10));
+                check_stream_held(300, $sformatf("after tone %0d with the enable at 0", tone));
+                compute_reset(20);
+                forget_expectations();
+                expected_status = '0;
+            end
+        end
+
+        // Tone 4 is finished with the enable at 0, and its vector waits for the enable.
+        wait_tone(4, 2 * tone_cycle_bound);
+        send_vector(7, 0, 4);
+        check_stream_held(300, "with a vector of tone 4 and the enable at 0");
+        configure(1, 0, 0, 1);
+        wait_outputs(tone_cycle_bound, "the results of tone 4");
+        check_status(expected_status, "after the enable fell in mid-block");
+
+        // With m_axis held, tone 11's rows stay in the store and tones 12 and
+        // 13 fill both slots, so tone 14 waits for a slot. The enable falls
+        // and m_axis is released. Tone 14 loads once a slot is free, and tones
+        // 11 to 14 are all finished and sent.
+        configure(1, 0, 0, 0);
+        u_host_out.stall = 1;
+        base = u_host_in.accepted;
+        for (int n = 0; n < 4; n++) begin
+            expect_tone(n % 2 == 0 ? 7 : 6, 16'(11 + n), 0, 0, 0);
+            send_channel(n % 2 == 0 ? 7 : 6, 16'(11 + n));
+        end
+        wait_held_header(base + 3 * (BLOCK_WORDS + 1), 14);
+        configure(0, 0, 0, 0);
+        u_host_out.stall = 0;
+        wait_outputs(2 * tone_cycle_bound, "tones 11 to 14 with the enable at 0");
+        check_status(expected_status, "after the tones held when the enable fell");
+    endtask
+
+    // CONFIG written while a channel block waits for a slot
+
+    task automatic test_config_wait();
+        automatic int base;
+
+        watchdog_cycles = 10 * tone_cycle_bound;
+
+        // Tones 1 and 2 wait for their peer blocks in both slots, and tone 3
+        // waits for a slot. Forwarding on and one vector a tone are written
+        // then, and must not reach tone 3.
+        configure(1, 1, 0, 0);
+        base = u_host_in.accepted;
+        for (int n = 1; n <= 3; n++) begin
+            expect_tone(n == 2 ? 6 : 7, 16'(n), 1, 0, 0);
+            send_channel(n == 2 ? 6 : 7, 16'(n));
+        end
+        wait_held_header(base + 2 * (BLOCK_WORDS + 1), 3);
+        configure(1, 1, 1, 1);
+        send_peer(7, 1);
+        `WAIT_CYCLES(u_host_in.pending() == 0, 2 * tone_cycle_bound, "tone 3 loaded into the slot of tone 1")
+
+        // Tone 4 is taken with the merge off and one vector, and waits for a
+        // slot while the merge is switched on and the count set to 0.
+        configure(1, 0, 0, 1);
+        base = u_host_in.accepted;
+        expect_tone(6, 4, 0, 0, 1);
+        send_channel(6, 4);
+        wait_held_header(base, 4);
+        configure(1, 1, 1, 0);
+        send_peer(6, 2);
+        send_peer(7, 3);
+        finish_tone(6, 4, 1);
+        check_status(expected_status, "after CONFIG written while channel blocks waited");
+    endtask
+
+    // up_ready after a short credit low
+
+    task automatic test_credit_rise();
+        automatic int sent;
+        automatic int rises;
+        automatic int falls;
+        automatic longint shortest = 0;
+
+        watchdog_cycles = 4 * tone_cycle_bound;
+        configure(1, 1, 0, 0);
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+
+        // Tone 30 waits at the merge check while the peer sends three older
+        // blocks. The first waits in the P banks for the check, and the next
+        // two are dropped as soon as their last words are in, so the credit
+        // comes back within a few cycles. Then tone 30's own block merges.
+        sent = u_upstream.blocks_sent;
+        rises = credit_rise_cycles.size();
+        falls = credit_fall_cycles.size();
+        expect_tone(7, 30, 1, 0, 0);
+        send_channel(7, 30);
+        send_peer(6, 27);
+        send_peer(7, 28);
+        send_peer(6, 29);
+        send_peer(7, 30);
+        wait_outputs(2 * tone_cycle_bound, "the outputs of tone 30");
+        if (u_upstream.blocks_sent != sent + 4)
+            fail($sformatf("the upstream peer sent %0d blocks, expected 4", u_upstream.blocks_sent - sent));
+        for (int i = falls; i < credit_fall_cycles.size(); i++)
+            for (int j = rises; j < credit_rise_cycles.size(); j++)
+                if (credit_rise_cycles[j] > credit_fall_cycles[i]) begin
+                    if (shortest == 0 || credit_rise_cycles[j] - credit_fall_cycles[i] < shortest)
+                        shortest = credit_rise_cycles[j] - credit_fall_cycles[i];
+                    break;
+                end
+        $display("up_credit fell %0d times, and was low for %0d cycles at the shortest",
+                 credit_fall_cycles.size() - falls, shortest);
+        if (credit_fall_cycles.size() - falls < 3)
+            fail("bench timing: the older peer blocks did not each take the credit away");
+        expected_status[1] = 1'b1;
+        check_status(expected_status, "after older peer blocks dropped at the merge check");
+    endtask
+
+    // clamp in the word that carries an early tlast
+
+    task automatic send_cut_block(input bit vector, input int payload_words, input int field);
+        automatic int base = u_host_in.accepted;
+        automatic string kind = "channel block";
+        automatic string what;
+        if (vector)
+            kind = "host vector";
+        what = $sformatf("a %s of %0d payload words cut by tlast", kind, payload_words);
+        for (int i = 0; i <= payload_words; i++) begin
+            automatic logic [63:0] word = case_word(7, vector ? F_VECTORS : F_CHANNEL, i, i == 0, vector ? 16'd40 : 16'd41);
+            if (i == payload_words && field >= 0)
+                word[16 * field +: 16] = 16'h8000;
+            u_host_in.push(word, i == payload_words, vector);
+        end
+        `WAIT_CYCLES(u_host_in.accepted == base + payload_words + 1, 2000, what)
+        expected_status = field >= 0 ? 6'h05 : 6'h04;
+        check_status(expected_status, field >= 0 ? $sformatf("after %s, with -32768 in field %0d of that word", what, field)
+                                                 : $sformatf("after %s", what));
+    endtask
+
+    task automatic test_clamp_tlast();
+        watchdog_cycles = 4 * tone_cycle_bound;
+        configure(1, 0, 0, 1);
+
+        // Vectors of tone 40, which the store holds. None of the cut ones is
+        // counted, so the whole vector after them is solved.
+        expect_tone(7, 40, 0, 0, 1);
+        send_channel(7, 40);
+        wait_tone(40, 2 * tone_cycle_bound);
+        for (int field = 0; field < 4; field++)
+            send_cut_block(1, 6, field);
+        send_cut_block(1, 6, -1);
+        send_vector(7, 0, 40);
+        wait_outputs(tone_cycle_bound, "the results of tone 40 after its cut vectors");
+        check_status(expected_status, "after the results of tone 40");
+
+        for (int field = 0; field < 4; field++)
+            send_cut_block(0, 99, field);
+        send_cut_block(0, 99, -1);
+    endtask
