@@ -50,11 +50,13 @@ equal ``tests/cases/id.hex`` (0x5152_D011, written from the model) in every
 digit but the lowest, which still gives the rotation cell count. A missing or
 base ``id.hex`` fails the run.
 
-Each run also counts the headers it matched, clean and flagged, and fails
-when a count ends under the run's floor. Every run needs a clean finished-row
-header, and every run but ring a clean results header. The credit run needs a
+Each test also counts the headers it matched, clean and flagged, and fails
+when a count ends under the test's floor, so a run that joins several tests
+keeps each test's own floor. Every test needs a clean finished-row header, and
+every test but ring, forward_order, merge_hold and credit_rise, which send no
+host vector, a clean results header. The credit test needs a
 flagged finished-row header, because case 14 has input fields of -32768. The
-arith run needs the flagged headers of its flag step, from a table of its own
+arith test needs the flagged headers of its flag step, from a table of its own
 in the bench. These floors do not come from the case files, so vectors
 written by a model without the flags fail too.
 

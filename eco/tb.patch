@@ -3,9 +3,9 @@ ID against the model's, counts of flagged and clean headers, and the saturation 
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -50,6 +50,21 @@
- sends a tone's vectors once that tone's finished-row header has left m_axis,
- and never more than three tones of rows ahead.
+@@ -52,6 +52,22 @@
+ a tone's vectors once that tone's finished-row header has left m_axis, and
+ never more than three tones of rows ahead.
  
 +This is the bench of metal revision 1. A header is matched with its bit 17
 +left out, and the bit is then compared on its own, so a wrong saturation flag
@@ -14,18 +14,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +equal ``tests/cases/id.hex``, the model's ID for one rotation cell, in every
 +digit but the lowest, which gives the cell count.
 +
-+Every run counts the finished-row and results headers it matched, clean and
-+flagged, and fails at its end when a count is under the run's floor. Every
-+run must see a clean finished-row header and, but for the ring test, a clean
-+results header. The credit test must see a flagged finished-row header (case
-+14 has input fields of -32768), and the arith test as many flagged headers as
-+its flag step below sends. Vectors written by a model without the flags
-+therefore fail those two runs even on an engine that never sets the bit.
++Every test counts the finished-row and results headers it matched, clean and
++flagged, and fails at its end when a count is under the test's floor. Every
++test must see a clean finished-row header and, but for ring, forward_order,
++merge_hold and credit_rise, which send no host vector, a clean results
++header. The credit test must see a flagged finished-row header (case 14 has
++input fields of -32768), and the arith test as many flagged headers as its
++flag step below sends. Vectors written by a model without the flags
++therefore fail those two tests even on an engine that never sets the bit.
 +
  Every bench output changes 0.2 ns after the clock edge, so that a flop behind
  a clock gate never takes the new value in the same edge. Alongside the data,
  every run checks these port rules:
-@@ -130,8 +145,10 @@
+@@ -142,8 +158,10 @@
     * - ``+test=resets``
       - Compute reset with m_axis held low, ring accesses during it and at the
         first ring edge after it, s_axis traffic from the first cycle after it
@@ -38,7 +39,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         falls and rises at 0.02, 0.3, 0.5, 0.7 and 0.98 of its clock's period.
         For ``rst_n`` the engine holds a finished-row header on m_axis and
         either a forwarded header on ``dn_*`` or a high ``up_credit``, which
-@@ -162,12 +179,32 @@
+@@ -174,12 +192,32 @@
         ahead of tone n's vector.
       - DR-14, DR-32
     * - ``+test=arith``
@@ -73,7 +74,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - DR-01, DR-09, DR-19, DR-21
     * - ``+test=backpressure +seed=1``, ``+seed=2``
       - Four tones with random ready on m_axis and ``dn_*``, long m_axis
-@@ -178,7 +215,9 @@
+@@ -190,7 +228,9 @@
         early and late, tuser on a payload word, a short host vector, and link
         blocks with a bad kind, last early and late, and a header with last.
         The peer sends the block after each bad link block only on the credit
@@ -82,8 +83,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       word 116 and tlast at word 200, whose clamp must show in STATUS alone
 +       beside bit 2, and two clean tones after it that fill both slots.
       - DR-23
- 
- DR-10 and DR-05 need the other values of ``ROTATION_CELLS``, which the
+    * - ``+test=forward_order``
+      - Forwarded blocks across restarts, with the merge off and no vectors.
 diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
 --- a/tb/qrd_tb.sv
 +++ b/tb/qrd_tb.sv
@@ -100,15 +101,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
  
      // clocks
      real clock_period = 1.0;
-@@ -203,6 +204,7 @@
-             fail($sformatf("dn link protocol: %s", u_downstream.first_error));
-         if (ring_latency_faults > 0)
-             fail($sformatf("%0d ring packets left the engine's hop at the wrong time", ring_latency_faults));
-+        check_flag_floors();
-         $display("bench %s: %0d cycles, %0d errors", test_name, cycle, errors);
-         if (errors == 0)
-             $display("BENCH PASS");
-@@ -249,7 +251,18 @@
+@@ -254,7 +255,18 @@
  
      // test vectors
  
@@ -128,7 +121,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
      localparam int FILE_STRIDE = 4096;
      localparam int VECTOR_LIMIT = 7;
  
-@@ -269,21 +282,28 @@
+@@ -274,21 +286,28 @@
      logic [63:0] case_words [0:CASE_LIMIT*FILE_STRIDE-1];
      logic [63:0] index_words [0:CASE_LIMIT];
      int          case_count = 0;
@@ -160,7 +153,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
              fail($sformatf("tests/cases/index.hex lists %0d cases", case_count));
          for (int k = 0; k < case_count && k < CASE_LIMIT; k++) begin
              automatic logic [63:0] entry = index_words[k + 1];
-@@ -449,12 +469,57 @@
+@@ -454,12 +473,57 @@
      longint finished_header_cycle [int];
      int     results_blocks = 0;
      longint results_last_cycle = 0;
@@ -177,9 +170,9 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
 +    localparam int FLAG_FINISHED = 0;
 +    localparam int FLAG_RESULTS = 1;
 +
-+    // Matched headers by block kind and bit 17, and the least of each that a run must see. Every run
-+    // finishes a clean tone and, but for the ring test, solves a clean vector. Tests that send a case
-+    // that saturates by construction raise the floors of flagged headers.
++    // Matched headers by block kind and bit 17, and the least of each that a test must see. Every test
++    // finishes a clean tone and, but for those that send no host vector, solves a clean vector. Tests that
++    // send a case that saturates by construction raise the floors of flagged headers.
 +    int flag_headers [2][2];
 +    int flag_floor [2][2];
 +    int error_headers = 0;
@@ -218,7 +211,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
      function automatic void output_header(input logic [63:0] data, input logic last, input logic user);
          automatic logic [7:0] kind = data[31:24];
          output_in_block = 1;
-@@ -466,12 +531,14 @@
+@@ -471,12 +535,14 @@
          if (last)
              fail($sformatf("m_axis_tlast on the header %h", data));
  
@@ -235,7 +228,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
                      output_block = expected_errors[i];
                      expected_errors.delete(i);
                      output_known = 1;
-@@ -485,14 +552,18 @@
+@@ -490,14 +556,18 @@
                                 block_name(expected_output[0]), block_word(expected_output[0], 0)));
              else
                  fail($sformatf("m_axis block %h was not expected", data));
@@ -257,7 +250,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
      endfunction
  
      function automatic void output_payload(input logic [63:0] data, input logic last, input logic user);
-@@ -533,6 +604,26 @@
+@@ -538,6 +608,26 @@
          if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tlast === 1'b1)
              input_last_cycle = cycle;
  
@@ -284,7 +277,7 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
      always @(posedge clk) begin
          if (compute_reset_window) begin
              // a reset cuts the block in progress, and nothing of it is sent again
-@@ -1019,16 +1110,19 @@
+@@ -1108,16 +1198,18 @@
          load_cases();
          start_bench();
  
@@ -304,10 +297,27 @@ diff -ruN a/tb/qrd_tb.sv b/tb/qrd_tb.sv
  `endif
 -        id_expected = 32'h5152_D000 + cells;
 +        id_expected = {id_expected[31:4], 4'(cells)};
-+        set_flag_floors(1, 0, 1, 0);
  
          // A tone with a full merge takes about 15,000 cycles at two cells and scales inversely.
          tone_cycle_bound = 20000 * 2 / cells;
+@@ -1126,6 +1218,9 @@
+             test_name = names[i];
+             if (i > 0)
+                 restart_bench();
++            flag_headers = '{'{0, 0}, '{0, 0}};
++            error_headers = 0;
++            set_flag_floors(1, 0, 1, 0);
+             case (test_name)
+                 "workload":      test_workload();
+                 "links":         test_links();
+@@ -1149,6 +1244,7 @@
+                 "clamp_tlast":   test_clamp_tlast();
+                 default:         fail($sformatf("no test named %s", test_name));
+             endcase
++            check_flag_floors();
+             $display("test %s ended at cycle %0d, %0d errors so far", test_name, cycle, errors);
+         end
+ 
 diff -ruN a/tb/qrd_tb_tests.svh b/tb/qrd_tb_tests.svh
 --- a/tb/qrd_tb_tests.svh
 +++ b/tb/qrd_tb_tests.svh
@@ -622,3 +632,27 @@ diff -ruN a/tb/qrd_tb_tests.svh b/tb/qrd_tb_tests.svh
          // The peer block of tone 50 ends with last at payload word 300. The
          // credit must pulse low for four cycles, the peer's block of tone 51
          // goes on that rise, and local tone 50 meets it and is dropped.
+@@ -1319,6 +1581,7 @@
+         automatic int base;
+ 
+         watchdog_cycles = 12 * tone_cycle_bound;
++        set_flag_floors(1, 0, 0, 0);
+         configure(1, 0, 1, 0);
+ 
+         // The downstream peer is reset as tone 2's header is taken and leaves
+@@ -1376,6 +1639,7 @@
+         automatic int sent;
+ 
+         watchdog_cycles = 6 * tone_cycle_bound;
++        set_flag_floors(1, 0, 0, 0);
+         configure(1, 1, 0, 0);
+         `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+ 
+@@ -1509,6 +1773,7 @@
+         automatic longint shortest = 0;
+ 
+         watchdog_cycles = 4 * tone_cycle_bound;
++        set_flag_floors(1, 0, 0, 0);
+         configure(1, 1, 0, 0);
+         `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+ 
