@@ -489,15 +489,18 @@ def check_spares(layout, lef, settings, check_result, chained):
             check_result.expect(domain == wanted, f"spare flop {name} is clocked by {net}, not on the {wanted} root")
     figures["spare_flops"] = f"{clocks['clk']} on clk, {clocks['ring']} on the ring clock"
 
-    # Scan enable, through the buffers of its tree
+    # Scan enable, through the buffers and inverter pairs of its tree
     def from_port(net, port):
+        inversions = 0
         for _ in range(16):
             if net is None:
                 return False
             if ("PIN", port) in nets.get(net, []):
-                return True
+                return inversions % 2 == 0
             drivers = [inst for inst, pin in nets.get(net, []) if inst != "PIN" and pin == "Y" and
-                       re.match(r"(BUF|HB)", components[inst]["master"])]
+                       re.match(r"(BUF|HB|INV)", components[inst]["master"])]
+            if len(drivers) == 1 and components[drivers[0]]["master"].startswith("INV"):
+                inversions += 1
             net = pin_net.get((drivers[0], "A")) if len(drivers) == 1 else None
         return False
 
@@ -757,6 +760,15 @@ def apply_spare_breaks(layout, breaks):
         for pins in nets.values():
             if (name, "SE") in pins:
                 pins.remove((name, "SE"))
+    # one inverter in front of a spare flop's enable
+    for name in breaks.get("scan_enable_inverted", []):
+        inverter = f"{name}_enable_inverter"
+        components[inverter] = dict(components[name], master="INVx1_ASAP7_75t_L")
+        for pins in nets.values():
+            if (name, "SE") in pins:
+                pins.remove((name, "SE"))
+                pins.append((inverter, "A"))
+        nets[f"{inverter}_out"] = [(inverter, "Y"), (name, "SE")]
 
 
 def main():
