@@ -197,7 +197,7 @@ or showed its effect, and R15 is the layout of release 1.0.
        chains cross between subtrees and fail hold, and the ring flops would
        spoil the func clock figures.
      - low
-     - Crossing chains get hold repair or a lockup latch. The func constraints
+     - Crossing chains get a lockup latch at each change of domain. The func constraints
        hold scan_en and scan_mode at 0 and the clock limits are measured in
        func.
      - run R15 sign-off: hold in shift at FF +4.5 ps. ``make scan-sim``

@@ -11,8 +11,8 @@ upstream peer, keeps 16 finished rows and can forward 16 rows downstream.
 
 These notes say what the chip around the macro has to provide and what it
 can rely on. The port protocols and the register map are in the
-Denbigh-QRD interface, and the arithmetic, floorplan and schedule in the
-Denbigh-QRD specification.
+Denbigh-QRD interface, the arithmetic and floorplan in the Denbigh-QRD
+specification, and the bank schedule in its own document.
 
 The same RTL is also delivered as a 1.2 GHz grade with the same abstract
 (see The 1.2 GHz grade), and the 1.0 GHz block as metal revision 1 (see
@@ -701,7 +701,7 @@ flow keeps these areas:
      - just outside each bank's halo along its pin edge, for the registers
        that take the bank's read data
    * - crossbar registers
-     - 5 um band, 40 um from the pin edge
+     - 5 um band, 40 um from the bank
      - toward the array, for the crossbar registers that drive the bank's
        address, data and enables. Their wires were planned to give most of
        the bank's input hold time, but at FF they give 3 to 8 ps of the 50

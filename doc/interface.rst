@@ -41,7 +41,7 @@ up_data           in   64     clk          west   350 ps    upstream link data
 up_valid          in   1      clk          west   350 ps
 up_ready          out  1      clk          west   350 ps
 up_last           in   1      clk          west   350 ps    last word of a block
-up_credit         out  1      clk          west   350 ps    level: the block buffer is free
+up_credit         out  1      clk          west   350 ps    level: a block can be taken
 dn_data           out  64     clk          east   350 ps    downstream link data
 dn_valid          out  1      clk          east   350 ps
 dn_ready          in   1      clk          east   350 ps

@@ -969,7 +969,7 @@ skew between the leaves and the derate on both unshared clock paths. On
 release 1.0, 8,058 of the 12,165 hops between different gates were padded
 with 9,054 delay cells, and none of the 5,305 hops inside one leaf. The tree
 stage therefore stitches the chains again along the built tree, gate by
-gate, keeping the 16 chains of 1,218 to 1,219 flops, the ring domain's run
+gate, keeping the lengths of the 16 chains (balanced to one flop), the ring domain's run
 with its two lockup latches, the synchronizer stages and the scan ports.
 The flops behind one clock gate are taken as one group, nearest first, and
 an ungated leaf's flops likewise. Release 1.1 went leaf by leaf, but a word
