@@ -798,3 +798,55 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      - 32 min 41 s; revision's testbench 20 min 15 s after the function group's 12 min 25 s
      - ``r39_release.rst``
+   * - R43
+     - repaired RTL (f7de731), working copy
+     - first try stopped in the tree stage (chain 0's tail); after 3a3917e,
+       GDS and sign-off's timing group, PASS
+     - +63.4 (so)
+     - 0
+     - +5.8 (so)
+     - 0 short, 106 over adjusted capacity
+     - 0
+     - 71,210 synth, 79,947 placed (1,031 spares)
+     - 14,031 cells, 5,618 banks
+     - timing group 21 min
+     - ``r43_repair.rst``
+   * - R44
+     - release 1.5, 1.0 GHz base, clean checkout (61533e4 built, 41cc151
+       judged), ``--record``
+     - GDS, make signoff, SIGNOFF PASS; check-floorplan failed (a fault of
+       the check, passed after 29d41e0), make signoff exit 2
+     - +63.4 (so)
+     - 0
+     - +5.8 (so)
+     - 0 short, 106 over adjusted capacity (161 at first)
+     - 0
+     - 71,210 synth, 79,947 placed (1,031 spares)
+     - 14,031 cells, 5,618 banks
+     - base 10 min, make signoff 68 min beside R45
+     - ``r43_repair.rst``
+   * - R45
+     - release 1.5, metal revision 1 on R44's base, the same checkout
+       (484bc2a), ``--record``
+     - GDS, make signoff REVISION=1, SIGNOFF PASS, every own check passing
+     - +62.4 (so)
+     - 0
+     - +5.8 (so)
+     -
+     - 0
+     - 70,763 synth, 79,947 placed (53 spares used, 101 nets rerouted)
+     - 14,031 cells, 5,618 banks
+     - layout 6 min, make signoff 94 min beside R44 and R46
+     - ``r43_repair.rst``
+   * - R46
+     - release 1.5, 1.2 GHz base, the same checkout (484bc2a), ``--record``
+     - GDS, make signoff GRADE=1200, SIGNOFF PASS, every own check passing
+     - +62.4 (so)
+     - 0
+     - +6.2 (so)
+     - 0 short, 415 over adjusted capacity (553 at first)
+     - 0
+     - 71,220 synth, 81,156 placed (1,047 spares)
+     - 14,192 cells, 5,618 banks
+     - make signoff 67 min after R44, beside R45
+     - ``r43_repair.rst``
