@@ -850,3 +850,79 @@ banks, in um2. Wall time and peak memory are for the stage named.
      - 14,192 cells, 5,618 banks
      - make signoff 67 min after R44, beside R45
      - ``r43_repair.rst``
+   * - R47
+     - release 1.5, 1.0 GHz base, clean checkout of 7b8e85c, ``--release``
+     - GDS, make signoff, SIGNOFF PASS, every own check passing (figures and
+       picture of R44)
+     - +63.4 (so)
+     - 0
+     - +5.8 (so)
+     - 0 short, 106 over adjusted capacity
+     - 0
+     - 71,210 synth, 79,947 placed (1,031 spares)
+     - 14,031 cells, 5,618 banks
+     - base 7 min, make signoff 69 min beside R48
+     - ``r47_release.rst``
+   * - R48
+     - release 1.5, metal revision 1, the same checkout, ``--release``
+     - GDS, make signoff REVISION=1, SIGNOFF PASS, every own check passing
+       (figures of R45)
+     - +62.4 (so)
+     - 0
+     - +5.8 (so)
+     -
+     - 0
+     - 70,763 synth, 79,947 placed (53 spares used, 101 nets rerouted)
+     - 14,031 cells, 5,618 banks
+     - make signoff 95 min beside R47 and R49
+     - ``r47_release.rst``
+   * - R49
+     - release 1.5, 1.2 GHz base, the same checkout, ``--release``
+     - GDS, make signoff GRADE=1200, SIGNOFF PASS, every own check passing
+       (figures and picture of R46)
+     - +62.4 (so)
+     - 0
+     - +6.2 (so)
+     - 0 short, 415 over adjusted capacity
+     - 0
+     - 71,220 synth, 81,156 placed (1,047 spares)
+     - 14,192 cells, 5,618 banks
+     - make signoff 71 min (build 6 min) after R47, beside R48
+     - ``r47_release.rst``
+   * - R50a
+     - CI, ``.ci/run`` in a fresh clone of 7b8e85c, empty HOME
+     - stopped by the machine's shutdown; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r47_release.rst``
+   * - R50b
+     - CI, ``.ci/run`` in a fresh clone of 7b8e85c, empty HOME and an
+       environment stripped to PATH
+     - 4 passed, 4 failed: the four flow steps, with FLOW_HOME unset
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 34 min 4 s
+     - ``r47_release.rst``
+   * - R50
+     - CI, ``.ci/run`` in a fresh clone of 6dd55be, empty HOME, idle machine
+     - 8 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 31 min 26 s; revision's testbench 17 min 2 s after the function group's 14 min 24 s
+     - ``r47_release.rst``

@@ -4,9 +4,28 @@ R43 to R46: the repaired RTL, laid out again and signed off
 Release 1.4's RTL had six faults at the stream, link and configuration
 ports, found by checking the top-level function against the interface
 document and the specification. Four of them lost, doubled or reordered data
-or stopped the engine for good on legal input:
+or stopped the engine for good on legal input. The six faults:
 
-==  ==================================.. list-table::
+1. Blocks on ``dn_*`` were started, restarted and freed out of the order of
+   their tones: a block restarted after a fall of ``dn_credit`` could follow
+   a later tone's, and one block could go out twice while the next was lost.
+2. A tone taken with the merge on and still waiting for its peer block was
+   stranded when CONFIG turned the merge off, since ``up_credit`` fell.
+3. When the enable fell inside a channel block, the stream receiver stopped
+   taking its words in the middle of the block.
+4. merge_enable, forward_enable and vectors_per_tone written while a block
+   waited for a slot acted on that block, not from the next header on.
+5. ``up_ready`` could rise less than three cycles after ``up_credit`` rose,
+   after a credit low for one cycle.
+6. A -32768 in the payload word that ends a block early by tlast was not
+   reported in STATUS bit 0, since that word was passed on as the malformed
+   end and not as data.
+
+Each fault has a bench test, joined to the existing run on the same subject
+(the sign-off bench takes at most twelve runs). Each fails on the RTL of
+aab61dd and passes on the repair:
+
+.. list-table::
    :header-rows: 1
 
    * - run
@@ -227,7 +246,6 @@ DRC, mutants                             0, 27 of 30             0, 27 of 30
 What was not run
 ----------------
 
-The ``--release`` runs of the three configurations from the commit that
-holds these rows of ``runs/signoff.csv`` have not been made. CI was not
-run again on the new bench. The base testbench was not run on the
-revision's new netlist.
+The base testbench was not run on the revision's new netlist. The
+``--release`` runs and CI on the new bench are R47 to R50
+(``r47_release.rst``).
