@@ -160,6 +160,7 @@ module qrd #(
   logic        in_merge;
   logic        in_forward;
   logic [2:0]  in_vectors;
+  logic        in_merge_held;
   logic        rx_valid;
   logic        rx_ready;
   logic [1:0]  rx_type;
@@ -193,7 +194,8 @@ module qrd #(
     .in_clamped   (in_clamped),
     .in_merge     (in_merge),
     .in_forward   (in_forward),
-    .in_vectors   (in_vectors)
+    .in_vectors   (in_vectors),
+    .merge_held   (in_merge_held)
   );
 
   qrd_link_rx u_link_rx (
@@ -295,6 +297,7 @@ module qrd #(
     .in_merge            (in_merge),
     .in_forward          (in_forward),
     .in_vectors          (in_vectors),
+    .in_merge_held       (in_merge_held),
     .rx_valid            (rx_valid),
     .rx_ready            (rx_ready),
     .rx_type             (rx_type),

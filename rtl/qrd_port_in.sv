@@ -17,6 +17,7 @@ module qrd_port_in (
   input  logic        in_merge,
   input  logic        in_forward,
   input  logic [2:0]  in_vectors,
+  input  logic        in_merge_held,
 
   // upstream link events
   input  logic        rx_valid,
@@ -123,8 +124,9 @@ module qrd_port_in (
 
   assign stream_data = in_type == EVENT_DATA;
 
-  // A channel block taken with the merge on, from its header event until its slot has it
-  assign merge_pending = (in_valid && in_type == EVENT_HEADER && !in_kind && in_merge)
+  // A channel block taken with the merge on, from its header at the pins until its slot has it
+  assign merge_pending = in_merge_held
+                         || (in_valid && in_type == EVENT_HEADER && !in_kind && in_merge)
                          || (load_begin && stream_merge_q);
 
   // The sequencer sees a block's begin or end two cycles after we take it, so the next header

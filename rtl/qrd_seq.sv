@@ -165,7 +165,7 @@ module qrd_seq (
 
   // With the merge switched off, a tone taken with it on still gets its peer block.
   logic peer_wait [2];
-  logic peer_wanted_q;
+  logic peer_wanted;
 
   for (genvar s = 0; s < 2; s++) begin : g_peer_wait
     assign peer_wait[s] = slot_merge_q[s]
@@ -173,15 +173,11 @@ module qrd_seq (
                               || slot_state_q[s] == SLOT_LOCAL || slot_state_q[s] == SLOT_WAITING);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      peer_wanted_q <= 1'b0;
-    end else begin
-      peer_wanted_q <= merge_pending || peer_wait[0] || peer_wait[1];
-    end
-  end
+  // Taken from this cycle's state, so no credit is given in the cycle after the last such tone
+  // leaves.
+  assign peer_wanted = merge_pending || peer_wait[0] || peer_wait[1];
 
-  assign peer_free = peer_state_q == PEER_FREE && cfg_enable && (cfg_merge || peer_wanted_q);
+  assign peer_free = peer_state_q == PEER_FREE && cfg_enable && (cfg_merge || peer_wanted);
 
   // The credit stays up through the block it asked for, so a sender that restarts finds it high.
   assign peer_credit = peer_free || peer_state_q == PEER_RECEIVING;

@@ -4,7 +4,8 @@
 // The parser checks each header, counts the payload words and passes the core one event a
 // cycle: a header, each data word with its index, and an end that says whether tlast came
 // exactly on the last word. A malformed block is swallowed up to its tlast and ends bad.
-// The merge and forwarding enables and the vector count are latched with each header.
+// The merge and forwarding enables and the vector count are latched in the pin register with
+// every word and kept with it in the buffer, so a header takes the values it met at the pins.
 // An entry field of -32768 in a payload word is passed on as -32767, with a pulse on in_clamped,
 // so that the header marker can never appear in a forwarded row.
 module qrd_stream_in (
@@ -34,7 +35,8 @@ module qrd_stream_in (
   output logic        in_clamped,
   output logic        in_merge,
   output logic        in_forward,
-  output logic [2:0]  in_vectors
+  output logic [2:0]  in_vectors,
+  output logic        merge_held
 );
 
   localparam int          DEPTH       = 4;
@@ -61,6 +63,7 @@ module qrd_stream_in (
   logic        pin_valid_q;
   logic        pin_ready_q;
   logic [65:0] pin_word_q;
+  logic [4:0]  pin_config_q;
   logic        push;
 
   always_ff @(posedge clk) begin
@@ -74,7 +77,8 @@ module qrd_stream_in (
   end
 
   always_ff @(posedge clk) begin
-    pin_word_q <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    pin_word_q   <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+    pin_config_q <= {cfg_vectors, cfg_forward, cfg_merge};
   end
 
   assign push = pin_valid_q & pin_ready_q;
@@ -83,7 +87,7 @@ module qrd_stream_in (
   // compare 24 bits after the buffer's read multiplexer.
   logic        pin_header_good;
   logic [3:0]  pin_field_low;
-  logic [70:0] pin_entry;
+  logic [75:0] pin_entry;
 
   assign pin_header_good = (pin_word_q[63:48] == MARKER)
                          & ((pin_word_q[31:24] == KIND_ROWS & ~pin_word_q[65])
@@ -93,11 +97,11 @@ module qrd_stream_in (
     assign pin_field_low[field] = pin_word_q[16*field +: 16] == 16'h8000;
   end
 
-  assign pin_entry = {pin_field_low, pin_header_good, pin_word_q};
+  assign pin_entry = {pin_config_q, pin_field_low, pin_header_good, pin_word_q};
 
   // Word buffer. The pointers are one-hot so the head is read through a plain AND-OR.
-  logic [70:0]      buffer_word [DEPTH];
-  logic [70:0]      head_entry;
+  logic [75:0]      buffer_word [DEPTH];
+  logic [75:0]      head_entry;
   logic [DEPTH-1:0] write_select_q;
   logic [DEPTH-1:0] read_select_q;
   logic [2:0]       count_q;
@@ -105,7 +109,7 @@ module qrd_stream_in (
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_buffer
     logic        entry_clk;
-    logic [70:0] entry_word_q;
+    logic [75:0] entry_word_q;
 
     qrd_clock_gate u_gate (
       .clk         (clk),
@@ -164,7 +168,7 @@ module qrd_stream_in (
   always_comb begin
     head_entry = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head_entry = head_entry | (buffer_word[entry] & {71{read_select_q[entry]}});
+      head_entry = head_entry | (buffer_word[entry] & {76{read_select_q[entry]}});
     end
   end
 
@@ -174,6 +178,9 @@ module qrd_stream_in (
   logic        head_user;
   logic        header_good;
   logic [3:0]  head_field_low;
+  logic        head_merge;
+  logic        head_forward;
+  logic [2:0]  head_vectors;
   logic [63:0] head_clamped;
 
   assign head_valid     = count_q != 3'd0;
@@ -182,6 +189,9 @@ module qrd_stream_in (
   assign head_user      = head_entry[65];
   assign header_good    = head_entry[66];
   assign head_field_low = head_entry[70:67];
+  assign head_merge     = head_entry[71];
+  assign head_forward   = head_entry[72];
+  assign head_vectors   = head_entry[75:73];
 
   // Setting bit 0 of a field turns 0x8000 into 0x8001.
   for (genvar field = 0; field < 4; field++) begin : g_clamp
@@ -248,9 +258,9 @@ module qrd_stream_in (
               tone_next     = head_data[15:0];
               sequence_next = head_data[47:32];
               index_next    = '0;
-              merge_next    = cfg_merge;
-              forward_next  = cfg_forward;
-              vectors_next  = cfg_vectors;
+              merge_next    = head_merge;
+              forward_next  = head_forward;
+              vectors_next  = head_vectors;
               state_next    = PARSE_DATA;
             end else begin
               state_next = PARSE_DISCARD;
@@ -331,6 +341,27 @@ module qrd_stream_in (
       end
     end
   end
+
+  // Channel headers taken with the merge on and not yet parsed. The sequencer keeps the upstream
+  // credit for them when the merge is switched off, so the count includes the header in the pin
+  // register from the cycle it was taken. A block's first word is a header to the parser too.
+  logic       held_push;
+  logic       held_pop;
+  logic [2:0] held_count_q;
+
+  assign held_push = push & ~block_open_q & pin_header_good & ~pin_word_q[65] & ~pin_word_q[64]
+                   & pin_config_q[0];
+  assign held_pop  = pop & (state_q == PARSE_HEADER) & header_good & ~head_user & ~head_last & head_merge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      held_count_q <= '0;
+    end else begin
+      held_count_q <= held_count_q + 3'(held_push) - 3'(held_pop);
+    end
+  end
+
+  assign merge_held = held_push | (held_count_q != 3'd0);
 
   // Event data
   qrd_clock_gate u_data_gate (
