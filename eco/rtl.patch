@@ -1,8 +1,8 @@
 RTL of metal revision 1: header bit 17 marks a saturated tone or vector, and ID bits 7:4 give the metal revision.
 diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
---- a/rtl/qrd.sv	2026-12-22 02:48:07.269129374 +0000
-+++ b/rtl/qrd.sv	2026-12-22 02:48:07.274213727 +0000
-@@ -262,17 +262,22 @@
+--- a/rtl/qrd.sv	2026-12-22 17:26:38.212191835 +0000
++++ b/rtl/qrd.sv	2026-12-22 17:26:38.217480776 +0000
+@@ -264,17 +264,22 @@
    logic        vector_abort;
    logic        vector_dropped;
    logic [15:0] vector_dropped_tone;
@@ -25,7 +25,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
    logic        out_command_ready;
    logic        out_command_done;
    logic        forward_valid;
-@@ -292,6 +297,7 @@
+@@ -294,6 +299,7 @@
      .in_sequence         (in_sequence),
      .in_index            (in_index),
      .in_data             (in_data),
@@ -33,7 +33,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .in_merge            (in_merge),
      .in_forward          (in_forward),
      .in_vectors          (in_vectors),
-@@ -330,6 +336,8 @@
+@@ -333,6 +339,8 @@
      .vector_abort        (vector_abort),
      .vector_dropped      (vector_dropped),
      .vector_dropped_tone (vector_dropped_tone),
@@ -42,7 +42,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .evt_stream_malformed(evt_stream_malformed),
      .evt_link_malformed  (evt_link_malformed),
      .stream_write_valid  (write_valid[2]),
-@@ -364,6 +372,7 @@
+@@ -367,6 +375,7 @@
      .merge_pending       (merge_pending),
      .load_commit         (load_commit),
      .load_abort          (load_abort),
@@ -50,7 +50,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .peer_free           (peer_free),
      .peer_credit         (peer_credit),
      .peer_begin          (peer_begin),
-@@ -380,18 +389,22 @@
+@@ -383,18 +392,22 @@
      .vector_begin        (vector_begin),
      .vector_dropped      (vector_dropped),
      .vector_dropped_tone (vector_dropped_tone),
@@ -73,7 +73,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
      .out_command_ready   (out_command_ready),
      .out_command_done    (out_command_done),
      .forward_valid       (forward_valid),
-@@ -473,8 +486,6 @@
+@@ -476,8 +489,6 @@
    logic [63:0] finished_data;
    logic        finished_row_done;
    logic        array_saturated;
@@ -82,7 +82,7 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
  
    qrd_gen u_gen (
      .clk                (clk),
-@@ -707,16 +718,19 @@
+@@ -710,16 +721,19 @@
    logic        out_user_q;
    logic        output_busy;
    logic [63:0] output_header;
@@ -106,8 +106,8 @@ diff -ruN a/rtl/qrd.sv b/rtl/qrd.sv
        output_count  = 10'd8;
      end
 diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
---- a/rtl/qrd_port_in.sv	2026-12-22 02:48:07.269720181 +0000
-+++ b/rtl/qrd_port_in.sv	2026-12-22 02:48:07.272791420 +0000
+--- a/rtl/qrd_port_in.sv	2026-12-22 17:26:38.212831134 +0000
++++ b/rtl/qrd_port_in.sv	2026-12-22 17:26:38.217539206 +0000
 @@ -14,6 +14,7 @@
    input  logic [15:0] in_sequence,
    input  logic [8:0]  in_index,
@@ -116,7 +116,7 @@ diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
    input  logic        in_merge,
    input  logic        in_forward,
    input  logic [2:0]  in_vectors,
-@@ -56,6 +57,8 @@
+@@ -57,6 +58,8 @@
    output logic        vector_abort,
    output logic        vector_dropped,
    output logic [15:0] vector_dropped_tone,
@@ -125,7 +125,7 @@ diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
    output logic        evt_stream_malformed,
    output logic        evt_link_malformed,
  
-@@ -231,6 +234,18 @@
+@@ -233,6 +236,18 @@
      end
    end
  
@@ -145,8 +145,8 @@ diff -ruN a/rtl/qrd_port_in.sv b/rtl/qrd_port_in.sv
    assign load_tone            = stream_tone_q;
    assign load_sequence        = stream_sequence_q;
 diff -ruN a/rtl/qrd_ring_hop.sv b/rtl/qrd_ring_hop.sv
---- a/rtl/qrd_ring_hop.sv	2026-12-22 02:48:07.269859002 +0000
-+++ b/rtl/qrd_ring_hop.sv	2026-12-22 02:48:07.273466496 +0000
+--- a/rtl/qrd_ring_hop.sv	2026-12-22 17:26:38.212965927 +0000
++++ b/rtl/qrd_ring_hop.sv	2026-12-22 17:26:38.217584621 +0000
 @@ -28,8 +28,10 @@
    input  logic [15:0] readback_local_cycles
  );
@@ -161,8 +161,8 @@ diff -ruN a/rtl/qrd_ring_hop.sv b/rtl/qrd_ring_hop.sv
    localparam logic [7:0] ADDRESS_ID           = 8'h00;
    localparam logic [7:0] ADDRESS_CONFIG       = 8'h01;
 diff -ruN a/rtl/qrd_seq.sv b/rtl/qrd_seq.sv
---- a/rtl/qrd_seq.sv	2026-12-22 02:48:07.270103951 +0000
-+++ b/rtl/qrd_seq.sv	2026-12-22 02:48:07.273597482 +0000
+--- a/rtl/qrd_seq.sv	2026-12-22 17:26:38.213203553 +0000
++++ b/rtl/qrd_seq.sv	2026-12-22 17:26:38.216884538 +0000
 @@ -25,6 +25,7 @@
    input  logic        merge_pending,
    input  logic        load_commit,
@@ -199,7 +199,7 @@ diff -ruN a/rtl/qrd_seq.sv b/rtl/qrd_seq.sv
    input  logic        out_command_ready,
    input  logic        out_command_done,
  
-@@ -607,6 +612,62 @@
+@@ -603,6 +608,62 @@
      end
    end
  
