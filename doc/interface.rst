@@ -466,8 +466,8 @@ that takes one edge more in silicon. A synchronizer can only be later, never
 earlier, so edges 1 to 4 are busy in every case.
 
 The compute domain latches merge_enable, forward_enable and vectors_per_tone
-for each tone when it takes the tone's channel header, also for a block that
-then waits for a slot. The enable bit acts at block boundaries. While it is
+for each tone when it takes the tone's channel header on s_axis, also for a
+header that then waits inside the engine or a block that waits for a slot. The enable bit acts at block boundaries. While it is
 0, the engine takes no new block on s_axis or on the upstream link, host
 vectors and peer blocks included, keeps ``up_credit`` low once no block is
 arriving, and goes on finishing and sending the tones it holds, except that a

@@ -120,9 +120,12 @@ Function per configuration
 --------------------------
 
 The merge and forwarding enables and the number of host vectors are latched
-for each tone when its channel block's header is taken, and travel with the
-tone into the finished-row store, so a change of CONFIG applies from the next
-tone taken and never to a tone already inside.
+for each tone when its channel block's header is taken on s_axis, and travel
+with the tone into the finished-row store, so a change of CONFIG applies from
+the next tone taken and never to a tone already inside. The stream receiver
+captures them with every word in its pin register and keeps them with the
+word in its buffer, so a header that waits there behind a short block keeps
+the values it was taken with.
 
 =============  ===============  ===========================================  ====================================
 merge_enable   forward_enable   finished rows                                block sent on dn_*
