@@ -52,9 +52,10 @@ proc pins_of {cells patterns} {
 }
 
 # Worst setup path of each group, as JSON for the table
-# The paths to the array end at register data pins only, because the last flop of a scan chain also reaches a
-# scan_out port, which the functional constraints keep timed.
-set register_inputs [all_registers -data_pins]
+# The paths to the array end at flip-flop data pins only. The last flop of a scan chain also reaches a scan_out
+# port, and a flop ahead of a lockup latch reaches the latch, which is timed at the falling edge. Both are
+# chain hops that only shift mode uses.
+set register_inputs [all_registers -edge_triggered -data_pins]
 set index [open $::env(CHECK_OUT)/index.tsv w]
 puts $index "parasitics\t$parasitics"
 foreach bank $banks {
