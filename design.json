@@ -81,12 +81,12 @@
       "+test=link_reset+forward_order",
       "+test=resets+enable_drain",
       "+test=ring",
-      "+test=store+config_wait",
+      "+test=store+config_wait+config_held",
       "+test=arith",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=malformed+clamp_tlast",
-      "+test=credit+credit_rise",
+      "+test=credit+credit_rise+credit_drop",
       "+test=sequence"
     ],
     "timescale": "1ns/1ps"

@@ -304,7 +304,9 @@ or showed its effect, and R15 is the layout of release 1.0.
        tone's channel header is taken, and carried with the block to its slot
        and with the tone into the store.
      - bench ``test=config_wait`` (CONFIG written while a channel block waits
-       for a slot) and ``test=store`` (count changed with three tones inside)
+       for a slot), ``test=config_held`` (CONFIG written while a channel
+       header waits behind a short block) and ``test=store`` (count changed
+       with three tones inside)
 
 Release 1.4: spare cells and metal revision 1
 ---------------------------------------------

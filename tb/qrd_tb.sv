@@ -1145,7 +1145,9 @@ module qrd_tb;
                 "merge_hold":    test_merge_hold();
                 "enable_drain":  test_enable_drain();
                 "config_wait":   test_config_wait();
+                "config_held":   test_config_held();
                 "credit_rise":   test_credit_rise();
+                "credit_drop":   test_credit_drop();
                 "clamp_tlast":   test_clamp_tlast();
                 default:         fail($sformatf("no test named %s", test_name));
             endcase

@@ -1584,3 +1584,171 @@
             send_cut_block(0, 99, field);
         send_cut_block(0, 99, -1);
     endtask
+
+    // CONFIG written while a channel header waits behind a short block
+
+    function automatic void send_short_vector(input int number, input logic [15:0] tone);
+        for (int i = 0; i <= 1; i++)
+            u_host_in.push(case_word(number, F_VECTORS, i, i == 0, tone, int'(~sequence_of(tone, -1))), i == 1, 1'b1);
+        expected_status[2] = 1'b1;
+    endfunction
+
+    // The header must still wait when CONFIG reaches the engine, so no word
+    // may pass s_axis between the 72nd cycle after the header and the return
+    // of the write.
+    longint held_write_cycle = 0;
+
+    task automatic configure_behind_header(input int header_word, input logic [15:0] tone, input bit merge,
+                                           input bit forward, input int vectors);
+        automatic int taken;
+
+        `WAIT_CYCLES(u_host_in.accepted > header_word, 3 * tone_cycle_bound,
+                     $sformatf("the channel header of tone %0d", tone))
+        repeat (72) @(posedge clk);
+        taken = u_host_in.accepted;
+        if (s_axis_tready === 1'b1)
+            fail($sformatf("bench timing: the channel header of tone %0d did not wait behind the short block", tone));
+        held_write_cycle = cycle;
+        configure(1, merge, forward, vectors);
+        if (s_axis_tready === 1'b1 || u_host_in.accepted != taken)
+            fail($sformatf("bench timing: the channel block of tone %0d moved on before CONFIG reached the engine", tone));
+    endtask
+
+    task automatic test_config_held();
+        automatic int base;
+        automatic int results;
+        automatic int falls;
+        automatic int lasts;
+        automatic logic [31:0] value;
+
+        watchdog_cycles = 12 * tone_cycle_bound;
+
+        // Forwarding turned on while tone 2's header waits behind a short
+        // vector of tone 1, whose first vector is being solved.
+        configure(1, 0, 0, 2);
+        expect_tone(7, 1, 0, 0, 2, 16'h0030);
+        send_channel(7, 1, 16'h0030);
+        wait_tone(1, 2 * tone_cycle_bound);
+        base = u_host_in.accepted;
+        results = results_blocks;
+        send_vector(7, 0, 1);
+        send_short_vector(7, 1);
+        expect_tone(6, 2, 0, 0, 2, 16'h0031);
+        send_channel(6, 2, 16'h0031);
+        configure_behind_header(base + VECTOR_WORDS + 3, 2, 0, 1, 2);
+        `WAIT_CYCLES(results_blocks > results, tone_cycle_bound, "the first results of tone 1")
+        send_vector(7, 1, 1);
+
+        // Merge switched off under tone 3's header. Tone 3 still merges, and
+        // up_credit must stay high until its peer block has been taken.
+        configure(1, 1, 0, 2);
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the merge was switched on")
+        wait_tone(2, 2 * tone_cycle_bound);
+        base = u_host_in.accepted;
+        results = results_blocks;
+        send_vector(6, 0, 2);
+        send_short_vector(6, 2);
+        expect_tone(8, 3, 1, 0, 2, 16'h0032);
+        send_channel(8, 3, 16'h0032);
+        falls = credit_fall_cycles.size();
+        lasts = up_last_cycles.size();
+        configure_behind_header(base + VECTOR_WORDS + 3, 3, 0, 0, 2);
+        send_peer(8, 3, 16'h0032);
+        `WAIT_CYCLES(up_last_cycles.size() > lasts || credit_fall_cycles.size() > falls, tone_cycle_bound,
+                     "the peer block of tone 3 after CONFIG switched the merge off")
+        if (up_last_cycles.size() == lasts ||
+            (credit_fall_cycles.size() > falls && credit_fall_cycles[falls] <= up_last_cycles[lasts]))
+            fail($sformatf("up_credit fell %0d cycles after CONFIG switched the merge off, while tone 3, taken with the merge on, waited for its peer block",
+                           credit_fall_cycles[falls] - held_write_cycle));
+        `WAIT_CYCLES(results_blocks > results, tone_cycle_bound, "the first results of tone 2")
+        send_vector(6, 1, 2);
+        repeat (16) @(posedge clk);
+        credit_seen = 0;
+
+        // vector count from 1 to 2 under tone 4's header
+        configure(1, 0, 0, 1);
+        wait_tone(3, 2 * tone_cycle_bound);
+        if (credit_seen)
+            fail("up_credit rose with the merge off after tone 3 had its peer block");
+        base = u_host_in.accepted;
+        results = results_blocks;
+        send_vector(8, 0, 3);
+        send_short_vector(8, 3);
+        expect_tone(0, 4, 0, 0, 1, 16'h0033);
+        send_channel(0, 4, 16'h0033);
+        configure_behind_header(base + VECTOR_WORDS + 3, 4, 0, 0, 2);
+        `WAIT_CYCLES(results_blocks > results, tone_cycle_bound, "the first results of tone 3")
+        send_vector(8, 1, 3);
+        finish_tone(0, 4, 1);
+        ring_idle(12);
+        read_checked(REG_TONES_DONE, value);
+        if (value !== 32'd4)
+            fail($sformatf("TONES_DONE reads %0d after tone 4, taken with one vector a tone, had its vector", value));
+
+        // Merge switched on under tone 5's header, which waits behind a short
+        // vector to be dropped while two error results wait for m_axis. No
+        // tone 9 is in the engine, so its vectors are dropped.
+        u_host_out.stall = 1;
+        base = u_host_in.accepted;
+        for (int v = 0; v < 2; v++) begin
+            expect_error_result(9);
+            send_vector(0, v, 9);
+        end
+        send_short_vector(0, 9);
+        expect_tone(7, 5, 0, 0, 2, 16'h0034);
+        send_channel(7, 5, 16'h0034);
+        configure_behind_header(base + 2 * (VECTOR_WORDS + 1) + 2, 5, 1, 0, 2);
+        u_host_out.stall = 0;
+        `WAIT_CYCLES(finished_count(5) > 0, 2 * tone_cycle_bound,
+                     "the finished rows of tone 5, taken with the merge off before CONFIG switched it on")
+        finish_tone(7, 5, 2);
+        check_status(expected_status, "after CONFIG written under channel headers held behind short blocks");
+    endtask
+
+    // up_credit after a tone taken with the merge on is dropped at the tone check
+
+    task automatic test_credit_drop();
+        automatic int falls;
+        automatic int rises;
+        automatic int lasts;
+
+        watchdog_cycles = 6 * tone_cycle_bound;
+        configure(1, 1, 0, 0);
+        `WAIT_CYCLES(up_credit === 1'b1, 200, "up_credit after the enable")
+
+        // Tone 1 ends its local step and waits for its peer block, and then
+        // the merge is switched off.
+        send_channel(7, 1, 16'h0020);
+        `WAIT_CYCLES(u_host_in.pending() == 0, tone_cycle_bound, "the channel block of tone 1")
+        repeat (local_floor_cycles() + 2000) @(posedge clk);
+        configure(1, 0, 0, 0);
+        if (up_credit !== 1'b1)
+            fail("up_credit fell when the merge was switched off while tone 1, taken with it on, waited for its peer block");
+
+        // Equal sequence numbers with another tone number drop both blocks,
+        // and the credit must then stay low.
+        falls = credit_fall_cycles.size();
+        rises = credit_rise_cycles.size();
+        lasts = up_last_cycles.size();
+        send_peer(8, 2, 16'h0020);
+        `WAIT_CYCLES(up_last_cycles.size() > lasts, tone_cycle_bound, "the peer block of tone 2")
+        `WAIT_CYCLES(credit_fall_cycles.size() > falls, 100, "up_credit to fall after the peer block of tone 2")
+        repeat (2000) @(posedge clk);
+        expected_status[1] = 1'b1;
+        check_status(expected_status, "after tone 1 and the peer block of tone 2 were dropped");
+        if (credit_rise_cycles.size() > rises)
+            fail($sformatf("up_credit rose again at cycle %0d, %0d after its fall at cycle %0d, with the merge off and no tone waiting for a peer block",
+                           credit_rise_cycles[rises], credit_rise_cycles[rises] - credit_fall_cycles[falls],
+                           credit_fall_cycles[falls]));
+
+        // merge on again, then a tone that merges
+        rises = credit_rise_cycles.size();
+        configure(1, 1, 0, 1);
+        if (credit_rise_cycles.size() == rises || up_credit !== 1'b1)
+            fail("up_credit did not rise when the merge was switched on again");
+        expect_tone(7, 3, 1, 0, 1, 16'h0021);
+        send_peer(7, 3, 16'h0021);
+        send_channel(7, 3, 16'h0021);
+        finish_tone(7, 3, 1);
+        check_status(expected_status, "after tone 3 merged");
+    endtask
