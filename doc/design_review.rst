@@ -295,14 +295,17 @@ or showed its effect, and R15 is the layout of release 1.0.
    * - DR-32
      - A change of CONFIG applied to a tone already inside the engine. With
        both slots busy, a channel block whose header was taken waits for a
-       slot. A change of vectors_per_tone during that wait made the store wait
-       for a vector that the host, counting from the header, never sends, and
-       a change of the merge or forwarding bit made the tone wait for a peer
-       block that never comes or send a residual downstream.
+       slot, and a header taken behind a short block waits inside the stream
+       receiver. A change of vectors_per_tone during that wait made the store
+       wait for a vector that the host, counting from the header, never sends,
+       and a change of the merge or forwarding bit made the tone wait for a
+       peer block that never comes or send a block downstream.
      - high
-     - merge_enable, forward_enable and vectors_per_tone are latched when the
-       tone's channel header is taken, and carried with the block to its slot
-       and with the tone into the store.
+     - merge_enable, forward_enable and vectors_per_tone are latched in the
+       stream receiver's pin register with every word, in the cycle the
+       tone's channel header is taken on s_axis, and carried with the header
+       through the receiver's buffer, with the block to its slot and with the
+       tone into the store.
      - bench ``test=config_wait`` (CONFIG written while a channel block waits
        for a slot), ``test=config_held`` (CONFIG written while a channel
        header waits behind a short block) and ``test=store`` (count changed

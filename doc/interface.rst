@@ -261,6 +261,12 @@ engine cannot take the next word:
 - a host vector that is to be dropped waits while two error results wait for
   m_axis
 
+The receiver has a four-word buffer in front of the unit that waits, so
+``s_axis_tready`` can stay high for a few more words after a block starts
+to wait. A short block (a header and one payload word with tlast, for
+example) can therefore be followed by the next block's header and first
+word before ``s_axis_tready`` falls.
+
 With the enable at 0, the rest of a block that has already started is taken
 at one word every other cycle, because the receiver sees a word's tlast only
 in the cycle after it took the word.
