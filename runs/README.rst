@@ -926,3 +926,93 @@ banks, in um2. Wall time and peak memory are for the stage named.
      -
      - 31 min 26 s; revision's testbench 17 min 2 s after the function group's 14 min 24 s
      - ``r47_release.rst``
+   * - R51
+     - RTL latching CONFIG at the stream pins (46a01e1), working copy,
+       all three layouts
+     - GDS; sign-off's slack and electrical groups on both bases; bank
+       table 370 ps at F0, a chain hop into a lockup latch
+     - +71.5 (so), grade +60.3 (so)
+     - 0
+     - +5.1 (so), grade +5.2 (so)
+     - 0 short, 114 over adjusted capacity (166 at first); grade 163 (231)
+     - 0
+     - 70,417 synth, 80,141 placed (1,079 spares)
+     - 14,097 cells, 5,618 banks
+     - base 9 min at 8 threads
+     - ``r51_config_latch.rst``
+   * - R52
+     - release 1.6, 1.0 GHz base, clean checkout (be7dc3f), ``--record``
+     - GDS, make signoff, SIGNOFF PASS, every own check passing
+     - +71.5 (so)
+     - 0
+     - +5.1 (so)
+     - 0 short, 114 over adjusted capacity (166 at first)
+     - 0
+     - 70,417 synth, 80,141 placed (1,079 spares)
+     - 14,097 cells, 5,618 banks
+     - base 9 min, make signoff 75 min beside R53
+     - ``r51_config_latch.rst``
+   * - R53
+     - release 1.6, metal revision 1 on R52's base, the same checkout,
+       ``--record``
+     - GDS, make signoff REVISION=1, SIGNOFF PASS, every own check passing
+     - +71.4 (so)
+     - 0
+     - +5.1 (so)
+     -
+     - 0
+     - 70,607 synth, 80,141 placed (53 spares used, 100 nets rerouted)
+     - 14,097 cells, 5,618 banks
+     - make signoff 114 min beside R52 and R54
+     - ``r51_config_latch.rst``
+   * - R54a
+     - release 1.6, 1.2 GHz base, the same checkout, ``--record``
+     - stopped after 11 minutes with the machine's free memory at 5.6 GB
+       beside R52 and R53; no result
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r51_config_latch.rst``
+   * - R54
+     - release 1.6, 1.2 GHz base, the same checkout, ``--record``
+     - GDS, make signoff GRADE=1200, SIGNOFF PASS, every own check passing
+     - +60.3 (so)
+     - 0
+     - +5.2 (so)
+     - 0 short, 163 over adjusted capacity (231 at first)
+     - 0
+     - 71,283 synth, 81,269 placed (1,095 spares)
+     - 14,258 cells, 5,618 banks
+     - make signoff 93 min after R52, beside R53
+     - ``r51_config_latch.rst``
+   * - R55
+     - CI, ``.ci/run`` in a fresh clone of fd0dc5c, empty HOME
+     - stopped after the grade's flow step failed: the floorplan check's bad
+       case stopped with an IndexError on the grade's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9 min
+     - ``r51_config_latch.rst``
+   * - R56
+     - CI, ``.ci/run`` in a fresh clone of a7c4a12, empty HOME, beside R54
+     - 8 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 42 min 6 s; revision's testbench 24 min 11 s after the function
+       group's 17 min 55 s
+     - ``r51_config_latch.rst``
